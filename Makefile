@@ -1,0 +1,54 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+export TMPDIR := /tmp
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/pcd_slice.toml
+BUILD := build
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := tb/pcd_slice_tb.sv
+CELL_MODELS := tb/cells/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_L.v
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "~") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: all test model cases bench function early floorplan-check signoff clean
+
+all: test
+
+# MODEL AND VECTORS
+
+model:
+	$(PYTHON) model/pcd_model.py --selftest
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# BENCH, OUTSIDE SIGN-OFF
+
+$(BUILD)/bench/Vpcd_slice_tb: $(RTL) $(BENCH_FILES) $(CELL_MODELS)
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module pcd_slice_tb -Mdir $(BUILD)/bench/obj $(CELL_MODELS) $(RTL) $(BENCH_FILES) -o ../Vpcd_slice_tb >$(BUILD)/bench/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/bench/build.log; exit 1; }
+
+bench: $(BUILD)/bench/Vpcd_slice_tb
+	@status=0; for run in $(BENCH_RUNS); do \
+	  args=$${run//\~/ }; name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  start=$$(date +%s.%N); \
+	  $(BUILD)/bench/Vpcd_slice_tb $$args +period_ns=0.941 >$(BUILD)/bench/$$name.log 2>&1; \
+	  last=$$(tail -1 $(BUILD)/bench/$$name.log); \
+	  secs=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BUILD)/bench/$$name.log; then echo "pass  $$name  $${secs}s"; \
+	  else echo "FAIL  $$name  $${secs}s: $$(grep -m1 'BENCH FAIL' $(BUILD)/bench/$$name.log || echo "$$last")"; status=1; fi; \
+	done; exit $$status
+
+# SIGN-OFF GROUPS USED BY CI
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/bench $(BUILD)/signoff

@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that they could
+show. A second round worked six more cases through the crossings, the frame
+schedule and the stop rules. Each finding below is fixed in the specification
+and has the test or run named in the last column. Bench runs are named as in
+the testbench description (tb/README.rst), and runs/ holds the physical runs.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With four engines a group holds four rows. The macro has one write
+       enable and no mask, so a second half-write carries bytes read before
+       the first half's corrections landed, and an error is put back.
+     - serious
+     - Each engine holds rows r and r + 4 (or columns c and c + 4), and a
+       changed group is written once after both halves.
+     - Reference model, four-engine mode (W at most 128 by construction). The
+       RTL is built with eight engines only, so no RTL test applies yet.
+   * - 2
+     - Configuration waiting for a frame boundary stalls APB on an empty
+       slice, and a disabled slice can never be enabled.
+     - serious
+     - The crossing completes at once into a ``clk`` shadow. The active set is
+       copied at an accepted start of frame, and the enable is checked there.
+     - Bench run ``config``: two limit writes on an idle, disabled slice, then
+       enable and decode.
+   * - 3
+     - A reset of one domain breaks the handshakes: ``presetn`` alone returns
+       the request toggle to 0, and ``rst_n`` alone returns the acknowledge.
+     - serious
+     - Reset state crosses each way through its own synchronizer. A side
+       drops its pending request and realigns its toggle while the other is in
+       reset. ``presetn`` alone keeps the active limits.
+     - Bench runs ``reset_clk``, ``reset_apb`` and ``reset_both``.
+   * - 4
+     - Synchronous resets behind closed clock gates leave old state, such as
+       counters behind count-enabled gates or ``out_valid`` stuck at 1.
+     - serious
+     - Each domain's synchronized reset forces every gate enable on. The
+       minimum reset length covers synchronizer, distribution and gate levels.
+     - Gate-level runs from random starts (sign-off ``gatesim``) and the
+       four-state reset simulation.
+   * - 5
+     - The uncorrectable flag read from stale bitmaps: limit 1 flags most
+       frames bad or good wrongly, limit 0 runs no pass, and the stall
+       breaker can fire with no budget left.
+     - serious
+     - A frame is good only if decoding converged. The iteration limit is at
+       least one. The stall breaker fires only if the budget covers its flips
+       plus a worst-case pass.
+     - Bench run ``limits`` (limit 1, budget edge) and ``table`` (a
+       miscorrection in the last pass).
+   * - 6
+     - The unit table summed to 54,500 cells, not 52,000, and left out about
+       8,500 buffers.
+     - serious
+     - Totals corrected. The engine count is set by the first synthesized
+       count.
+     - Cell counts at first synthesis and placement in runs/.
+   * - 7
+     - Idle power with 10% of flops free-running is about 25% of full load.
+     - serious
+     - Free-running flops named and held to a few hundred. Engine gates close
+       when decoding stops.
+     - Gated-flop share and idle against full-load power, from the final
+       netlist.
+   * - 8
+     - Logic time per cycle was overstated (880 ps).
+     - minor
+     - Stages sized against 750 ps.
+     - Placed timing at SS in runs/.
+   * - 9
+     - The macro is 702 um2 by its LEF, and the platform's 10 um halo would
+       fill the 20 um gap and the 12 um strip.
+     - minor
+     - Core sized with the LEF area. The halo is set in the floorplan script.
+     - Floorplan check script in CI.
+   * - 10
+     - A weight-6 error pattern in one row reads as a codeword, so a clean
+       first row pass would end the frame with six wrong bits.
+     - minor
+     - Convergence needs a pass in each direction.
+     - Bench run ``table`` (weight-6 row).
+   * - 11
+     - The closed form has no path for the parity position, so a lone parity
+       error or one error plus the parity bit would fail.
+     - minor
+     - One decoding table for the specification, the model and the engine.
+     - Bench run ``table`` (every row of the decoding table).
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 12
+     - After iteration limit 3, retry 2 and enable are written and taken,
+       ``rst_n`` alone returns the shadow to reset values while the APB
+       registers still read 3, 2 and enabled. No request follows, so the slice
+       runs with default limits or stays disabled.
+     - serious
+     - When the APB side sees the ``clk`` reset end it sends the whole
+       configuration again, and no start of frame is accepted before the
+       shadow has it, unless the APB domain is seen in reset.
+     - Bench run ``reset_clk``: the first frame after the reset is decoded
+       with the programmed limits.
+   * - 13
+     - With four engines and a 3 x 3 stall, the flips remove every error but
+       the column bitmap still holds the old failures, so the next clean row
+       pass does not converge, and too little budget is left for a column
+       pass. An error-free frame is flagged uncorrectable.
+     - serious
+     - A clean first pass after stall-breaker flips converges. With every row
+       a codeword, a failing column would need six wrong bits where at most
+       four columns had failed.
+     - Bench run ``stall`` and the model's stall frames.
+   * - 14
+     - ``presetn`` clears the request toggle and the configuration together.
+       The toggle's fall and the reset state cross through separate
+       synchronizers, so ``clk`` can see a request one cycle before the reset
+       and load cleared values into the live shadow. Zero-delay simulation
+       cannot show it.
+     - serious
+     - Configuration is sent from a holding register without reset, and the
+       ``clk`` side acts on a request only after three cycles in which the APB
+       reset is seen inactive.
+     - Assertion in the ``clk`` side of the crossing, and bench run
+       ``reset_apb`` (the active limits survive ``presetn``).
+   * - 15
+     - A ``rst_n`` pulse of six ``clk`` cycles ends before the APB side has
+       seen it and realigned its toggles, so a stale counter request
+       completes and a later read returns an old snapshot.
+     - serious
+     - The minimum length of each reset is 64 ns, which covers both
+       synchronizers, the realignment and its return.
+     - Bench run ``reset_clk`` at exactly 64 ns with a counter read waiting.
+   * - 16
+     - An early start of frame 100 cycles into frame 1 begins frame 2, which
+       by the N mod 2 rule lands in slot 0 and overwrites frame 0 while it is
+       decoded.
+     - serious
+     - A new frame takes the slot opposite to that of the last completely
+       received frame.
+     - Bench run ``framing`` (early start of frame during decoding).
+   * - 17
+     - Disable written during line-rate traffic never takes effect if the
+       enable acts only with no frame in flight, and the other reading leaves
+       open whether the next frame is decoded.
+     - serious
+     - The shadow enable is checked at every start of frame. Frames already
+       accepted are decoded and emitted, and later ones are ignored.
+     - Bench run ``config`` (disable during back-to-back frames).
