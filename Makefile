@@ -48,7 +48,15 @@ bench: $(BUILD)/bench/Vpcd_slice_tb
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
--include flow/flow.mk
+FLOW_RTL := $(RTL)
+include flow/flow.mk
+
+early: $(FLOW_PLACED_ODB)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
+
+# CI: sign-off's function checks, the flow through global placement with its
+# floorplan and scan targets, and the early constraint checks on the placed design
+test: function ci-flow early
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/signoff

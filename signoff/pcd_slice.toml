@@ -12,11 +12,11 @@ name = "fakeram_256x64"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pcd_slice.func.sdc"]
+sdc = ["constraints/pcd_slice.func.sdc", "constraints/pcd_slice.derate.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pcd_slice.shift.sdc"]
+sdc = ["constraints/pcd_slice.shift.sdc", "constraints/pcd_slice.derate.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

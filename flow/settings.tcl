@@ -1,0 +1,96 @@
+# LIBRARIES
+if {![info exists ::env(PLATFORM_DIR)]} {
+  set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7
+}
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+set macro_master fakeram_256x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $lib_dir/$macro_master.lib
+
+# LVT only. SLVT is held back for late timing repair.
+proc kit_libs {corner} {
+  global lib_dir
+  return [list \
+    $lib_dir/asap7sc7p5t_AO_LVT_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib]
+}
+
+# The x1p and xp cells are barred as in the platform, to ease congestion.
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQN and is swapped for SDFH.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
+
+# SYNTHESIS
+set orfs_dir /opt/orfs/flow
+set abc_script $orfs_dir/scripts/abc_speed.script
+set adder_map $orfs_dir/platforms/common/lcu_kogge_stone.v
+set clock_period 941
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.898
+
+# FLOORPLAN
+set site asap7sc7p5t
+set target_utilization 0.46
+set target_aspect 1.21                ;# height over width, from the outline estimate
+set aspect_range {1.0 1.3}
+set die_margin 2.16                   ;# core to die edge, eight rows
+set fixed_core {}                     ;# {width height} in um once the outline is frozen
+set macro_halo 2.0
+set bank_gap 20.0
+set bank_strip 12.0
+set west_banks {0 1 2 3}
+set east_banks {4 5 6 7}
+
+# Banks by index from the bank generate loop (u_bank_N, g_bank[N]) or the hierarchy path.
+set bank_pattern {(?i)bank\D{0,3}(\d+)}
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_spacing_tracks 2
+set south_span 60.0                   ;# APB pins around the centre of the south edge
+set north_span 40.0
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}   ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 1.0}
+set chip_strap {1.6 1.6 50.0 12.5}    ;# M8 and M9, one pair per bump pitch
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_chains {clk 8 pclk 1}
+set scan_band 5.4                     ;# snake band height, twenty rows
+set sync_first_stage {*stage1*}           ;# pcd_sync first stage, by register name
+
+# PLACEMENT
+set place_density 0.60
+set max_threads 8
+
+# Local overrides for experiments, kept in the build folder
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+  source $::env(FLOW_OVERRIDES)
+}
