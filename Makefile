@@ -36,8 +36,8 @@ bench: $(BUILD)/bench/Vpcd_slice_tb
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$${run//\~/ }; name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  start=$$(date +%s.%N); \
-	  $(BUILD)/bench/Vpcd_slice_tb $$args +period_ns=0.941 >$(BUILD)/bench/$$name.log 2>&1; \
-	  last=$$(tail -1 $(BUILD)/bench/$$name.log); \
+	  $(BUILD)/bench/Vpcd_slice_tb $$args +period_ns=0.941 +verilator+quiet >$(BUILD)/bench/$$name.log 2>&1; \
+	  last=$$(grep -v "^- " $(BUILD)/bench/$$name.log | tail -1); \
 	  secs=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BUILD)/bench/$$name.log; then echo "pass  $$name  $${secs}s"; \
 	  else echo "FAIL  $$name  $${secs}s: $$(grep -m1 'BENCH FAIL' $(BUILD)/bench/$$name.log || echo "$$last")"; status=1; fi; \

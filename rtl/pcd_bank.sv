@@ -1,24 +1,26 @@
 // Bank port: registered macro inputs, read capture, transpose and write assembly around one bank.
 module pcd_bank #(
-  parameter int BANK = 0
+  parameter int BANK = 0,
+  parameter int ENGINES = 8
 ) (
-  input  logic            clk,                 // bank region clock, also the macro clock
-  input  logic            reset,
-  input  logic            command_read,        // every bank reads (decoder or egress)
-  input  logic            command_write,       // every bank writes engine data back
-  input  logic            command_flip_read,
-  input  logic            command_flip_write,
-  input  logic [2:0]      command_flip_bank,
-  input  logic [5:0]      command_flip_bit,
-  input  logic [7:0]      command_address,
-  input  logic            command_column,
-  input  logic            ingress_slot,
-  input  logic            ingress_valid,
-  input  logic [7:0]      ingress_address,
-  input  logic [63:0]     ingress_data,
-  input  logic [7:0][7:0] write_bundles,       // from each engine
-  output logic [7:0][7:0] read_bundles,        // to each engine
-  output logic [63:0]     read_word
+  input  logic                    clk,                  // bank region clock, also the macro clock
+  input  logic                    reset,
+  input  logic                    command_read,         // every bank reads (decoder or egress)
+  input  logic                    command_write,        // every bank writes engine data back
+  input  logic                    command_flip_read,
+  input  logic                    command_flip_write,
+  input  logic [2:0]              command_flip_bank,
+  input  logic [5:0]              command_flip_bit,
+  input  logic [7:0]              command_address,
+  input  logic                    command_column,
+  input  logic                    command_half,         // codewords 4 to 7 of the set, four engines only
+  input  logic                    ingress_slot,
+  input  logic                    ingress_valid,
+  input  logic [7:0]              ingress_address,
+  input  logic [63:0]             ingress_data,
+  input  logic [7:0][7:0]         write_bundles,        // by codeword of the set
+  output logic [ENGINES-1:0][7:0] read_bundles,         // to each engine
+  output logic [63:0]             read_word
 );
 
   // ACCESS SELECT
@@ -122,10 +124,48 @@ module pcd_bank #(
 
   assign read_word = capture;
 
-  always_comb begin
-    for (int engine = 0; engine < 8; engine++) begin
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        read_bundles[engine][bit_index] = capture_column ? capture[8 * bit_index + engine] : capture[8 * engine + bit_index];
+  if (ENGINES == 4) begin : g_half_select
+    logic macro_half;
+    logic read_half;
+    logic capture_half;
+
+    always_ff @(posedge clk) begin
+      if (access_read || access_write) begin
+        macro_half <= command_half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (macro_enable) begin
+        read_half <= macro_half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_pending) begin
+        capture_half <= read_half;
+      end
+    end
+
+    // Engine e takes codeword e of the set in the first read and e + 4 in the second
+    always_comb begin
+      for (int engine = 0; engine < 4; engine++) begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          case ({capture_column, capture_half})
+            2'b00: read_bundles[engine][bit_index] = capture[8 * engine + bit_index];
+            2'b01: read_bundles[engine][bit_index] = capture[8 * (engine + 4) + bit_index];
+            2'b10: read_bundles[engine][bit_index] = capture[8 * bit_index + engine];
+            default: read_bundles[engine][bit_index] = capture[8 * bit_index + engine + 4];
+          endcase
+        end
+      end
+    end
+  end else begin : g_full_select
+    always_comb begin
+      for (int engine = 0; engine < 8; engine++) begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          read_bundles[engine][bit_index] = capture_column ? capture[8 * bit_index + engine] : capture[8 * engine + bit_index];
+        end
       end
     end
   end

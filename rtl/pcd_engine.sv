@@ -1,21 +1,25 @@
-// Bounded-distance decoder for extended BCH(256,239) codewords, with four codeword hold buffers.
-module pcd_engine (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        seg_valid,
-  input  logic [1:0]  seg_tag,
-  input  logic [1:0]  seg_index,
-  input  logic [63:0] seg_data,
-  output logic        result_valid,
-  output logic [1:0]  result_tag,
-  output logic [3:0]  result_changed,
-  output logic        result_fail,
-  output logic        result_clean,
-  output logic [1:0]  result_flips,
-  input  logic        out_request,
-  input  logic [1:0]  out_tag,
-  input  logic [1:0]  out_index,
-  output logic [63:0] out_data
+// Bounded-distance decoder for extended BCH(256,239) codewords, with hold buffers for the codewords in flight.
+module pcd_engine #(
+  parameter int WAYS = 1,   // codewords per tag, 2 for the paired read port
+  parameter int TAGS = 4
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               seg_valid,
+  input  logic [1:0]         seg_tag,
+  input  logic               seg_half,         // codeword of the tag, paired engines only
+  input  logic [1:0]         seg_index,
+  input  logic [63:0]        seg_data,
+  output logic               result_valid,
+  output logic [1:0]         result_tag,
+  output logic [3:0]         result_changed,
+  output logic               result_fail,
+  output logic               result_clean,
+  output logic [1:0]         result_flips,
+  input  logic               out_request,
+  input  logic [1:0]         out_tag,
+  input  logic [1:0]         out_index,
+  output logic [WAYS*64-1:0] out_data          // {codeword 1, codeword 0} segments when paired
 );
 
   localparam int LATENCY = 3;   // edge taking segment 3 to result_valid
@@ -25,6 +29,18 @@ module pcd_engine (
 
   // Tr(c) is bit 5 of c for the field polynomial 0x11D
   localparam int TRACE_BIT = 5;
+
+  // Hold buffer of a codeword: the tag, and the half when paired
+  localparam int BUFFERS = TAGS * WAYS;
+  localparam int BUFFER_BITS = (WAYS == 2) ? 3 : 2;
+
+  logic [BUFFER_BITS-1:0] seg_buffer;
+
+  if (WAYS == 2) begin : g_paired_buffer
+    assign seg_buffer = {seg_tag, seg_half};
+  end else begin : g_single_buffer
+    assign seg_buffer = seg_tag;
+  end
 
   // STAGE VALIDS
   logic [LATENCY:0] stage_valid;   // accumulator, solver stages 1 and 2, result
@@ -46,13 +62,13 @@ module pcd_engine (
   assign result_valid = stage_valid[LATENCY];
 
   // HOLD BUFFERS
-  logic [1023:0] hold;   // tag t, segment k in bits 256t+64k+63:256t+64k
+  logic [BUFFERS*256-1:0] hold;   // buffer b, segment k in bits 256b+64k+63:256b+64k
 
-  for (genvar tag = 0; tag < 4; tag++) begin : g_hold_tag
+  for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_hold_tag
     for (genvar segment = 0; segment < 4; segment++) begin : g_hold_segment
       always_ff @(posedge clk) begin
-        if (seg_valid && seg_tag == tag && seg_index == segment) begin
-          hold[256 * tag + 64 * segment +: 64] <= seg_data;
+        if (seg_valid && seg_buffer == buffer && seg_index == segment) begin
+          hold[256 * buffer + 64 * segment +: 64] <= seg_data;
         end
       end
     end
@@ -67,7 +83,7 @@ module pcd_engine (
   logic [7:0]  accum_s1;
   logic [7:0]  accum_s3;
   logic        accum_parity;
-  logic [1:0]  accum_tag;
+  logic [BUFFER_BITS-1:0] accum_tag;
 
   // Position 255 is the overall parity bit and enters p only
   assign syndrome_data = {seg_data[63] & (seg_index != 2'd3), seg_data[62:0]};
@@ -96,7 +112,7 @@ module pcd_engine (
       accum_s1 <= segment_s1 ^ (first_segment ? 8'h00 : accum_s1);
       accum_s3 <= segment_s3 ^ (first_segment ? 8'h00 : accum_s3);
       accum_parity <= segment_parity ^ (!first_segment && accum_parity);
-      accum_tag <= seg_tag;
+      accum_tag <= seg_buffer;
     end
   end
 
@@ -106,7 +122,7 @@ module pcd_engine (
   logic [7:0] solve_s3;
   logic [7:0] solve_inverse_cube;
   logic       solve_parity;
-  logic [1:0] solve_tag;
+  logic [BUFFER_BITS-1:0] solve_tag;
 
   pcd_gf_inverse_cube u_inverse_cube (
     .value        (accum_s1),
@@ -141,7 +157,7 @@ module pcd_engine (
   logic       locate_flip_a;
   logic       locate_flip_b;
   logic       locate_fail;
-  logic [1:0] locate_tag;
+  logic [BUFFER_BITS-1:0] locate_tag;
 
   pcd_gf_multiply u_ratio (
     .a       (solve_s3),
@@ -199,10 +215,10 @@ module pcd_engine (
   logic [7:0]      position_a;
   logic [7:0]      position_b;
   logic [3:0]      changed;
-  logic [3:0][7:0] stored_position_a;
-  logic [3:0][7:0] stored_position_b;
-  logic [3:0]      stored_flip_a;
-  logic [3:0]      stored_flip_b;
+  logic [BUFFERS-1:0][7:0] stored_position_a;
+  logic [BUFFERS-1:0][7:0] stored_position_b;
+  logic [BUFFERS-1:0]      stored_flip_a;
+  logic [BUFFERS-1:0]      stored_flip_b;
 
   pcd_gf_log u_log_a (
     .value     (locate_a),
@@ -220,20 +236,20 @@ module pcd_engine (
     end
   end
 
-  for (genvar tag = 0; tag < 4; tag++) begin : g_store
+  for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_store
     always_ff @(posedge clk) begin
-      if (locate_valid && locate_tag == tag) begin
-        stored_position_a[tag] <= position_a;
-        stored_position_b[tag] <= position_b;
-        stored_flip_a[tag] <= locate_flip_a;
-        stored_flip_b[tag] <= locate_flip_b;
+      if (locate_valid && locate_tag == buffer) begin
+        stored_position_a[buffer] <= position_a;
+        stored_position_b[buffer] <= position_b;
+        stored_flip_a[buffer] <= locate_flip_a;
+        stored_flip_b[buffer] <= locate_flip_b;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (locate_valid) begin
-      result_tag <= locate_tag;
+      result_tag <= locate_tag[BUFFER_BITS-1 -: 2];
       result_changed <= changed;
       result_fail <= locate_fail;
       result_clean <= !(locate_flip_a || locate_flip_b || locate_fail);
@@ -242,24 +258,56 @@ module pcd_engine (
   end
 
   // CORRECTED SEGMENT READ
-  logic [7:0]  read_position_a;
-  logic [7:0]  read_position_b;
-  logic [63:0] read_mask_a;
-  logic [63:0] read_mask_b;
+  if (WAYS == 1) begin : g_single_read
+    logic [7:0]  read_position_a;
+    logic [7:0]  read_position_b;
+    logic [63:0] read_mask_a;
+    logic [63:0] read_mask_b;
 
-  assign read_position_a = stored_position_a[out_tag];
-  assign read_position_b = stored_position_b[out_tag];
+    assign read_position_a = stored_position_a[out_tag];
+    assign read_position_b = stored_position_b[out_tag];
 
-  always_comb begin
-    read_mask_a = '0;
-    read_mask_b = '0;
-    read_mask_a[read_position_a[5:0]] = stored_flip_a[out_tag] && read_position_a[7:6] == out_index;
-    read_mask_b[read_position_b[5:0]] = stored_flip_b[out_tag] && read_position_b[7:6] == out_index;
-  end
+    always_comb begin
+      read_mask_a = '0;
+      read_mask_b = '0;
+      read_mask_a[read_position_a[5:0]] = stored_flip_a[out_tag] && read_position_a[7:6] == out_index;
+      read_mask_b[read_position_b[5:0]] = stored_flip_b[out_tag] && read_position_b[7:6] == out_index;
+    end
 
-  always_ff @(posedge clk) begin
-    if (out_request) begin
-      out_data <= hold[64 * {out_tag, out_index} +: 64] ^ read_mask_a ^ read_mask_b;
+    always_ff @(posedge clk) begin
+      if (out_request) begin
+        out_data <= hold[64 * {out_tag, out_index} +: 64] ^ read_mask_a ^ read_mask_b;
+      end
+    end
+  end else begin : g_paired_read
+    logic [WAYS-1:0][63:0] corrected;
+
+    // Segment k of both codewords of the tag, for one write of a whole group
+    for (genvar way = 0; way < WAYS; way++) begin : g_way
+      logic [2:0]  buffer;
+      logic [7:0]  read_position_a;
+      logic [7:0]  read_position_b;
+      logic [63:0] read_mask_a;
+      logic [63:0] read_mask_b;
+
+      assign buffer = {out_tag, 1'(way)};
+      assign read_position_a = stored_position_a[buffer];
+      assign read_position_b = stored_position_b[buffer];
+
+      always_comb begin
+        read_mask_a = '0;
+        read_mask_b = '0;
+        read_mask_a[read_position_a[5:0]] = stored_flip_a[buffer] && read_position_a[7:6] == out_index;
+        read_mask_b[read_position_b[5:0]] = stored_flip_b[buffer] && read_position_b[7:6] == out_index;
+      end
+
+      assign corrected[way] = hold[64 * {buffer, out_index} +: 64] ^ read_mask_a ^ read_mask_b;
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_request) begin
+        out_data <= corrected;
+      end
     end
   end
 

@@ -1,66 +1,70 @@
 // Sequencer: bank wheel, frame timelines, slot commands and gate enables.
-module pcd_sequencer (
-  input  logic            clk,
-  input  logic            data_clk,           // sequencer region clock
-  input  logic            reset,
+module pcd_sequencer #(
+  parameter int ENGINES = 8
+) (
+  input  logic                    clk,
+  input  logic                    data_clk,               // sequencer region clock
+  input  logic                    reset,
   // completed frames from ingress
-  input  logic            frame_complete,
-  input  logic            frame_slot,
-  input  logic [3:0]      frame_iter_limit,
-  input  logic [2:0]      frame_retry_limit,
-  input  logic            group_valid,
-  output logic            ingress_slot,       // bank ports take the ingress group at this edge
+  input  logic                    frame_complete,
+  input  logic                    frame_slot,
+  input  logic [3:0]              frame_iter_limit,
+  input  logic [2:0]              frame_retry_limit,
+  input  logic                    group_valid,
+  output logic                    ingress_slot,           // bank ports take the ingress group at this edge
   // engines
-  input  logic            result_valid,
-  input  logic [7:0][3:0] result_changed,
-  input  logic [7:0]      result_fail,
-  input  logic [7:0]      result_clean,
-  input  logic [7:0][1:0] result_flips,
-  output logic            out_request,
-  output logic [1:0]      out_tag,
-  output logic [1:0]      out_index,
+  input  logic                    result_valid,
+  input  logic [ENGINES-1:0][3:0] result_changed,
+  input  logic [ENGINES-1:0]      result_fail,
+  input  logic [ENGINES-1:0]      result_clean,
+  input  logic [ENGINES-1:0][1:0] result_flips,
+  output logic                    out_request,
+  output logic [1:0]              out_tag,
+  output logic [1:0]              out_index,
   // engine ports
-  output logic            read_valid,
-  output logic [1:0]      read_tag,
-  output logic [1:0]      read_index,
-  output logic [2:0]      read_rotation,
-  output logic            write_valid,
-  output logic [2:0]      write_rotation,
+  output logic                    read_valid,
+  output logic [1:0]              read_tag,
+  output logic                    read_half,
+  output logic [1:0]              read_index,
+  output logic [2:0]              read_rotation,
+  output logic                    write_valid,
+  output logic [2:0]              write_rotation,
   // bank ports
-  output logic            command_read,
-  output logic            command_write,
-  output logic            command_flip_read,
-  output logic            command_flip_write,
-  output logic [2:0]      command_flip_bank,
-  output logic [5:0]      command_flip_bit,
-  output logic [7:0]      command_address,
-  output logic            command_column,
+  output logic                    command_read,
+  output logic                    command_write,
+  output logic                    command_flip_read,
+  output logic                    command_flip_write,
+  output logic [2:0]              command_flip_bank,
+  output logic [5:0]              command_flip_bit,
+  output logic [7:0]              command_address,
+  output logic                    command_column,
+  output logic                    command_half,
   // stall breaker
-  output logic            breaker_frame_clear,
-  output logic            breaker_pass_clear,
-  output logic            breaker_column,
-  output logic            breaker_fail_valid,
-  output logic [4:0]      breaker_fail_set,
-  output logic [7:0]      breaker_fail_bits,
-  input  logic [2:0]      failed_rows,
-  input  logic [2:0]      failed_columns,
-  output logic            breaker_flip_start,
-  output logic            breaker_flip_advance,
-  input  logic [2:0]      flip_bank,
-  input  logic [6:0]      flip_address,
-  input  logic [5:0]      flip_bit,
-  input  logic            flip_last,
+  output logic                    breaker_frame_clear,
+  output logic                    breaker_pass_clear,
+  output logic                    breaker_column,
+  output logic                    breaker_fail_valid,
+  output logic [4:0]              breaker_fail_set,
+  output logic [7:0]              breaker_fail_bits,
+  input  logic [2:0]              failed_rows,
+  input  logic [2:0]              failed_columns,
+  output logic                    breaker_flip_start,
+  output logic                    breaker_flip_advance,
+  input  logic [2:0]              flip_bank,
+  input  logic [6:0]              flip_address,
+  input  logic [5:0]              flip_bit,
+  input  logic                    flip_last,
   // egress
-  output logic            hold_load,
-  output logic            hold_select,
-  output logic            beat_active,
-  output logic [10:0]     beat,
-  output logic [22:0]     status,
+  output logic                    hold_load,
+  output logic                    hold_select,
+  output logic                    beat_active,
+  output logic [10:0]             beat,
+  output logic [22:0]             status,
   // region gates
-  output logic            sequencer_enable,
-  output logic            egress_enable,
-  output logic            engine_enable,
-  output logic [7:0]      bank_enable
+  output logic                    sequencer_enable,
+  output logic                    egress_enable,
+  output logic                    engine_enable,
+  output logic [7:0]              bank_enable
 );
 
   // Decision for the macro edge m is taken in the cycle before edge m - 4:
@@ -218,11 +222,15 @@ module pcd_sequencer (
   logic       issue_flip_write;
   logic [4:0] issue_set;
   logic [1:0] issue_group;
+  logic [1:0] issue_tag;
+  logic       issue_half;
   logic       pass_column;
   logic       pass_parity;
   logic       running;
 
-  pcd_sequencer_decode u_decode (
+  pcd_sequencer_decode #(
+    .ENGINES (ENGINES)
+  ) u_decode (
     .clk              (data_clk),
     .reset            (reset),
     .frame_begin      (frame_begin),
@@ -250,6 +258,8 @@ module pcd_sequencer (
     .issue_flip_write (issue_flip_write),
     .issue_set        (issue_set),
     .issue_group      (issue_group),
+    .issue_tag        (issue_tag),
+    .issue_half       (issue_half),
     .pass_parity      (pass_parity),
     .running          (running),
     .engine_enable    (engine_enable),
@@ -358,7 +368,6 @@ module pcd_sequencer (
 
   // Engine read-out of a write-back
   assign out_request = stage1.write;
-  assign out_tag = stage1.set[1:0];
   assign out_index = stage1.group;
 
   assign write_valid = stage2.write;
@@ -374,12 +383,31 @@ module pcd_sequencer (
   assign command_column = stage3.column;
 
   assign read_valid = stage6.read;
-  assign read_tag = stage6.rotation[1:0];
   assign read_index = stage6.group;
   assign read_rotation = stage6.rotation;
 
   assign hold_load = stage6.egress;
   assign hold_select = stage6.hold;
+
+  // HOLD TAG AND HALF
+  // With eight engines the hold tag is t mod 4, taken from the set index.
+  if (ENGINES == 4) begin : g_halves
+    logic [5:0][2:0] tag_stages;   // {tag, half} of stages 1 to 6
+
+    always_ff @(posedge data_clk) begin
+      tag_stages <= {tag_stages[4:0], issue_tag, issue_half};
+    end
+
+    assign out_tag = tag_stages[0][2:1];
+    assign command_half = tag_stages[2][0];
+    assign read_tag = tag_stages[5][2:1];
+    assign read_half = tag_stages[5][0];
+  end else begin : g_single
+    assign out_tag = stage1.set[1:0];
+    assign command_half = 1'b0;
+    assign read_tag = stage6.rotation[1:0];
+    assign read_half = 1'b0;
+  end
 
   // REGION GATES
   logic pipeline_busy;

@@ -1,39 +1,49 @@
 // Pass order, write-back queue, budget and stop rules of the frame being decoded.
-module pcd_sequencer_decode (
-  input  logic            clk,                // sequencer region clock
-  input  logic            reset,
-  input  logic            frame_begin,
-  input  logic            tick,               // decoder slot inside the decode window
-  input  logic [3:0]      iter_limit,
-  input  logic [2:0]      retry_limit,
-  input  logic            result_valid,
-  input  logic [7:0][3:0] result_changed,     // [engine]
-  input  logic [7:0]      result_fail,
-  input  logic [7:0]      result_clean,
-  input  logic [7:0][1:0] result_flips,
-  output logic            column,             // direction of the pass
-  output logic            pass_clear,
-  output logic            fail_valid,
-  output logic [4:0]      fail_set,
-  output logic [7:0]      fail_bits,
-  input  logic [2:0]      failed_rows,
-  input  logic [2:0]      failed_columns,
-  output logic            flip_start,
-  output logic            flip_advance,
-  input  logic            flip_last,
-  output logic            issue_read,
-  output logic            issue_write,
-  output logic            issue_flip_read,
-  output logic            issue_flip_write,
-  output logic [4:0]      issue_set,
-  output logic [1:0]      issue_group,
-  output logic            pass_parity,        // toggles with every pass
-  output logic            running,
-  output logic            engine_enable,
-  output logic [22:0]     status
+module pcd_sequencer_decode #(
+  parameter int ENGINES = 8
+) (
+  input  logic                    clk,                // sequencer region clock
+  input  logic                    reset,
+  input  logic                    frame_begin,
+  input  logic                    tick,               // decoder slot inside the decode window
+  input  logic [3:0]              iter_limit,
+  input  logic [2:0]              retry_limit,
+  input  logic                    result_valid,
+  input  logic [ENGINES-1:0][3:0] result_changed,     // [engine]
+  input  logic [ENGINES-1:0]      result_fail,
+  input  logic [ENGINES-1:0]      result_clean,
+  input  logic [ENGINES-1:0][1:0] result_flips,
+  output logic                    column,             // direction of the pass
+  output logic                    pass_clear,
+  output logic                    fail_valid,
+  output logic [4:0]              fail_set,
+  output logic [7:0]              fail_bits,          // bit e for codeword 8t + e
+  input  logic [2:0]              failed_rows,
+  input  logic [2:0]              failed_columns,
+  output logic                    flip_start,
+  output logic                    flip_advance,
+  input  logic                    flip_last,
+  output logic                    issue_read,
+  output logic                    issue_write,
+  output logic                    issue_flip_read,
+  output logic                    issue_flip_write,
+  output logic [4:0]              issue_set,
+  output logic [1:0]              issue_group,
+  output logic [1:0]              issue_tag,          // engine hold tag of the set
+  output logic                    issue_half,         // second read of the group, four engines only
+  output logic                    pass_parity,        // toggles with every pass
+  output logic                    running,
+  output logic                    engine_enable,
+  output logic [22:0]             status
 );
 
-  localparam int READS = 128;
+  // With four engines each group is read twice, codewords 8t + e and then
+  // 8t + e + 4. An engine then holds both codewords of three sets, because
+  // with two the reads of a pass wait for the solver and overrun D.
+  localparam int HALVES = 8 / ENGINES;
+  localparam int READS = 128 * HALVES;
+  localparam int READ_BITS = (ENGINES == 8) ? 8 : 9;
+  localparam int SETS_HELD = (ENGINES == 8) ? 4 : 3;
   localparam int DRAIN = 24;
   localparam int BUDGET = 1740;
   localparam int WORST_PASS = READS + 128 + DRAIN;
@@ -63,6 +73,9 @@ module pcd_sequencer_decode (
 
   // RESULT INTAKE
   logic [3:0] changed_any;
+  logic       set_result;        // result of the last codeword of a set
+  logic [3:0] set_changed;
+  logic [7:0] fail_lanes;
   logic [2:0] changed_count;
   logic [4:0] flips_sum;
   logic       result_clean_all;
@@ -71,13 +84,13 @@ module pcd_sequencer_decode (
   always_comb begin
     changed_any = '0;
     flips_sum = '0;
-    for (int engine = 0; engine < 8; engine++) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
       changed_any = changed_any | result_changed[engine];
       flips_sum = flips_sum + 5'(result_flips[engine]);
     end
     changed_count = '0;
     for (int k = 0; k < 4; k++) begin
-      changed_count = changed_count + 3'(changed_any[k]);
+      changed_count = changed_count + 3'(set_changed[k]);
     end
   end
 
@@ -90,7 +103,7 @@ module pcd_sequencer_decode (
   end
 
   // PASS STATE
-  logic [7:0]      read_index;        // group reads issued, set t = [6:2], group k = [1:0]
+  logic [READ_BITS-1:0] read_index;   // reads issued: set t, half with four engines, group k
   logic [5:0]      result_count;      // sets whose result has arrived
   logic [5:0]      write_set;         // oldest set not yet fully written back
   logic [3:0][3:0] pending;           // [tag] groups still to write
@@ -104,7 +117,7 @@ module pcd_sequencer_decode (
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      fail_bits <= result_fail;
+      fail_bits <= fail_lanes;
       fail_set <= result_count[4:0];
       result_clean_all <= &result_clean;
       result_flips_sum <= flips_sum;
@@ -116,7 +129,9 @@ module pcd_sequencer_decode (
   logic       write_due;
   logic [1:0] write_group;
   logic [4:0] read_set;
+  logic       read_half;
   logic [1:0] read_group;
+  logic       set_start;
   logic       tag_free;
   logic       read_due;
   logic       pass_done;
@@ -141,26 +156,25 @@ module pcd_sequencer_decode (
     end
   end
 
-  // A set reuses the hold buffer of set t - 4 only after that set is written
-  // back. A result arriving now without changes frees its buffer at once,
+  // A set reuses the hold buffers of set t - 4 (t - 3 with four engines)
+  // only after that set is written back. A result arriving now without changes frees its buffer at once,
   // which saves a slot at every set when the engine latency is long.
   logic arriving_free;
 
-  assign read_set = read_index[6:2];
-  assign read_group = read_index[1:0];
-  assign arriving_free = result_valid && changed_any == 4'd0 && write_next == result_count
-                         && 7'(result_count) + 7'd4 == 7'(read_set);
-  assign tag_free = read_group != 2'd0 || 7'(write_next) + 7'd4 > 7'(read_set) || arriving_free;
-  assign read_due = !read_index[7] && tag_free;
+  assign arriving_free = set_result && set_changed == 4'd0 && write_next == result_count
+                         && 7'(result_count) + 7'(SETS_HELD) == 7'(read_set);
+  assign tag_free = !set_start || 7'(write_next) + 7'(SETS_HELD) > 7'(read_set) || arriving_free;
+  assign read_due = !read_index[READ_BITS-1] && tag_free;
 
   assign results_done = result_count == 6'd32;
-  assign pass_done = settled && write_set == 6'd32 && read_index[7];
+  assign pass_done = settled && write_set == 6'd32 && read_index[READ_BITS-1];
   assign pass_end = pass_tick && pass_done && pass_left <= 9'd1;
 
   assign issue_write = pass_tick && write_due;
   assign issue_read = pass_tick && !write_due && read_due;
   assign issue_set = write_due ? write_next[4:0] : read_set;
   assign issue_group = write_due ? write_group : read_group;
+  assign issue_half = !write_due && read_half;
 
   // FLIP SEQUENCE
   logic [1:0] flip_phase;            // read, idle, write
@@ -276,6 +290,47 @@ module pcd_sequencer_decode (
     end
   end
 
+  // READ ORDER AND HALVES
+  if (ENGINES == 4) begin : g_halves
+    logic       result_second;
+    logic [3:0] first_changed;
+
+    assign read_set = read_index[7:3];
+    assign read_half = read_index[2];
+    assign read_group = read_index[1:0];
+    assign set_start = read_index[2:0] == 3'd0;
+
+    assign issue_tag = 2'(issue_set % 5'd3);
+
+    // A set is complete with the result of its second codeword
+    always_ff @(posedge clk) begin
+      if (setup) begin
+        result_second <= 1'b0;
+      end else if (result_valid) begin
+        result_second <= !result_second;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (result_valid && !result_second) begin
+        first_changed <= changed_any;
+      end
+    end
+
+    assign set_result = result_valid && result_second;
+    assign set_changed = changed_any | (result_second ? first_changed : 4'd0);
+    assign fail_lanes = result_second ? {result_fail, 4'd0} : {4'd0, result_fail};
+  end else begin : g_single
+    assign read_set = read_index[6:2];
+    assign read_half = 1'b0;
+    assign read_group = read_index[1:0];
+    assign set_start = read_group == 2'd0;
+    assign issue_tag = issue_set[1:0];
+    assign set_result = result_valid;
+    assign set_changed = changed_any;
+    assign fail_lanes = result_fail;
+  end
+
   // Pass bookkeeping
   always_ff @(posedge clk) begin
     if (setup) begin
@@ -292,21 +347,21 @@ module pcd_sequencer_decode (
       settled <= 1'b0;
     end else if (running) begin
       for (int tag = 0; tag < 4; tag++) begin
-        if (result_valid && result_count[1:0] == 2'(tag)) begin
-          pending[tag] <= changed_any;
+        if (set_result && result_count[1:0] == 2'(tag)) begin
+          pending[tag] <= set_changed;
         end else if (issue_write && write_tag == 2'(tag)) begin
           pending[tag][write_group] <= 1'b0;
         end
       end
-      if (result_valid) begin
+      if (set_result) begin
         result_count <= result_count + 6'd1;
         written <= written + 8'(changed_count);
       end
       write_set <= write_next;
       if (issue_read) begin
-        read_index <= read_index + 8'd1;
+        read_index <= read_index + READ_BITS'(1);
       end
-      pass_left <= pass_left - 9'(pass_tick && pass_left != 9'd0) + 9'(result_valid ? changed_count : 3'd0);
+      pass_left <= pass_left - 9'(pass_tick && pass_left != 9'd0) + 9'(set_result ? changed_count : 3'd0);
       if (fail_valid) begin
         pass_clean <= pass_clean && result_clean_all;
         pass_flips <= pass_flips + 10'(result_flips_sum);

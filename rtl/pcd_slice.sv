@@ -1,4 +1,4 @@
-// Product-code decoder slice: eight engines over eight banks, with APB registers.
+// Product-code decoder slice: eight or four engines over eight banks, with APB registers.
 module pcd_slice (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,8 +27,12 @@ module pcd_slice (
   output logic [8:0]  scan_out
 );
 
-  localparam int ENGINES = 8;
+  localparam int ENGINES = 4;
   localparam int BANKS = 8;
+
+  // Four engines read each group twice and write back two codewords each
+  localparam int WAYS = 8 / ENGINES;
+  localparam int TAGS = (ENGINES == 8) ? 4 : 3;
 
   // Chains are stitched after synthesis
   assign scan_out = '0;
@@ -183,6 +187,7 @@ module pcd_slice (
   logic [1:0]                    out_index;
   logic                          read_valid;
   logic [1:0]                    read_tag;
+  logic                          read_half;
   logic [1:0]                    read_index;
   logic [2:0]                    read_rotation;
   logic                          write_valid;
@@ -195,6 +200,7 @@ module pcd_slice (
   logic [5:0]                    command_flip_bit;
   logic [7:0]                    command_address;
   logic                          command_column;
+  logic                          command_half;
   logic                          breaker_frame_clear;
   logic                          breaker_pass_clear;
   logic                          breaker_column;
@@ -218,7 +224,9 @@ module pcd_slice (
   // The engines run in lock-step, so engine 0 stands for all in valid and tag
   assign result_valid = engine_result_valid[0];
 
-  pcd_sequencer u_sequencer (
+  pcd_sequencer #(
+    .ENGINES (ENGINES)
+  ) u_sequencer (
     .clk                  (clk),
     .data_clk             (sequencer_clk),
     .reset                (reset),
@@ -238,6 +246,7 @@ module pcd_slice (
     .out_index            (out_index),
     .read_valid           (read_valid),
     .read_tag             (read_tag),
+    .read_half            (read_half),
     .read_index           (read_index),
     .read_rotation        (read_rotation),
     .write_valid          (write_valid),
@@ -250,6 +259,7 @@ module pcd_slice (
     .command_flip_bit     (command_flip_bit),
     .command_address      (command_address),
     .command_column       (command_column),
+    .command_half         (command_half),
     .breaker_frame_clear  (breaker_frame_clear),
     .breaker_pass_clear   (breaker_pass_clear),
     .breaker_column       (breaker_column),
@@ -295,20 +305,25 @@ module pcd_slice (
   );
 
   // BANKS
-  logic [BANKS-1:0][ENGINES-1:0][7:0] bank_read_bundles;    // [bank][engine]
-  logic [BANKS-1:0][ENGINES-1:0][7:0] bank_write_bundles;   // [bank][engine]
-  logic [BANKS-1:0][63:0]             bank_words;
-  logic [ENGINES-1:0][BANKS-1:0][7:0] port_read_bundles;    // [engine][bank]
-  logic [ENGINES-1:0][BANKS-1:0][7:0] port_write_bundles;   // [engine][bank]
+  logic [BANKS-1:0][ENGINES-1:0][7:0]           bank_read_bundles;    // [bank][engine]
+  logic [BANKS-1:0][7:0][7:0]                   bank_write_bundles;   // [bank][codeword of the set]
+  logic [BANKS-1:0][63:0]                       bank_words;
+  logic [ENGINES-1:0][BANKS-1:0][7:0]           port_read_bundles;    // [engine][bank]
+  logic [ENGINES-1:0][BANKS-1:0][WAYS-1:0][7:0] port_write_bundles;   // [engine][bank][way]
 
+  // Engine e writes back codewords e and e + 4 of the set with four engines
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar engine = 0; engine < ENGINES; engine++) begin : g_cross
       assign port_read_bundles[engine][bank] = bank_read_bundles[bank][engine];
-      assign bank_write_bundles[bank][engine] = port_write_bundles[engine][bank];
+
+      for (genvar way = 0; way < WAYS; way++) begin : g_way
+        assign bank_write_bundles[bank][engine + ENGINES * way] = port_write_bundles[engine][bank][way];
+      end
     end
 
     pcd_bank #(
-      .BANK (bank)
+      .BANK    (bank),
+      .ENGINES (ENGINES)
     ) u_bank (
       .clk                (bank_clk[bank]),
       .reset              (reset),
@@ -320,6 +335,7 @@ module pcd_slice (
       .command_flip_bit   (command_flip_bit),
       .command_address    (command_address),
       .command_column     (command_column),
+      .command_half       (command_half),
       .ingress_slot       (group_take),
       .ingress_valid      (group_valid),
       .ingress_address    (group_address),
@@ -332,22 +348,27 @@ module pcd_slice (
 
   // ENGINES
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
-    logic        seg_valid;
-    logic [1:0]  seg_tag;
-    logic [1:0]  seg_index;
-    logic [63:0] seg_data;
-    logic [63:0] engine_out_data;
+    logic                  seg_valid;
+    logic [1:0]            seg_tag;
+    logic                  seg_half;
+    logic [1:0]            seg_index;
+    logic [63:0]           seg_data;
+    logic [WAYS-1:0][63:0] engine_out_data;
 
-    pcd_engine_port u_engine_port (
+    pcd_engine_port #(
+      .WAYS (WAYS)
+    ) u_engine_port (
       .clk            (engine_clk[engine]),
       .reset          (reset),
       .read_valid     (read_valid),
       .read_tag       (read_tag),
+      .read_half      (read_half),
       .read_index     (read_index),
       .read_rotation  (read_rotation),
       .read_bundles   (port_read_bundles[engine]),
       .seg_valid      (seg_valid),
       .seg_tag        (seg_tag),
+      .seg_half       (seg_half),
       .seg_index      (seg_index),
       .seg_data       (seg_data),
       .write_valid    (write_valid),
@@ -356,11 +377,15 @@ module pcd_slice (
       .write_bundles  (port_write_bundles[engine])
     );
 
-    pcd_engine u_engine (
+    pcd_engine #(
+      .WAYS (WAYS),
+      .TAGS (TAGS)
+    ) u_engine (
       .clk            (engine_clk[engine]),
       .reset          (reset),
       .seg_valid      (seg_valid),
       .seg_tag        (seg_tag),
+      .seg_half       (seg_half),
       .seg_index      (seg_index),
       .seg_data       (seg_data),
       .result_valid   (engine_result_valid[engine]),

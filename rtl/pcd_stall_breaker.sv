@@ -7,7 +7,7 @@ module pcd_stall_breaker (
   input  logic       column,             // direction of the pass
   input  logic       fail_valid,
   input  logic [4:0] fail_set,
-  input  logic [7:0] fail_bits,          // bit e from engine e, codeword 8t + e
+  input  logic [7:0] fail_bits,          // bit e for codeword 8t + e
   input  logic       flip_start,
   input  logic       flip_advance,
   output logic [2:0] failed_rows,        // 0 to 4, 5 for more than four

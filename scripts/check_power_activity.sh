@@ -1,6 +1,4 @@
 #!/bin/bash
-# Usage: check_power_activity.sh NETLIST CASES_DIR WORK_DIR
-# Writes WORK_DIR/idle.saif and WORK_DIR/load.saif for check_power_ratio.tcl.
 set -u
 
 name=power_activity
@@ -16,6 +14,7 @@ cases=${2:-}
 work=${3:-}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 period_ns=${PERIOD_NS:-0.941}
+[ -n "$netlist" ] || fail "usage: check_power_activity.sh NETLIST CASES_DIR WORK_DIR"
 [ -r "$netlist" ] || fail "cannot read the netlist '$netlist'"
 [ -d "$cases" ] || fail "no vector folder '$cases'"
 [ -n "$work" ] || fail "no work folder given"
@@ -69,7 +68,7 @@ with open(source) as handle:
         elif path == design[:1]:
             keep = label == "INSTANCE" or (balance < 0 and stack[-1] == design[0])
         else:
-            keep = path == design
+            keep = path[:2] == design
         if keep:
             out.append(line)
         if balance < 0:

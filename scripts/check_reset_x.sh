@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: check_reset_x.sh NETLIST [WORK_DIR]
 set -u
 
 name=reset_x
@@ -12,7 +11,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-}
 work=${2:-$(mktemp -d)}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-[ -n "$netlist" ] || fail "no netlist given"
+[ -n "$netlist" ] || fail "usage: check_reset_x.sh NETLIST [WORK_DIR]"
 [ -r "$netlist" ] || fail "cannot read $netlist"
 mkdir -p "$work" || fail "cannot make $work"
 

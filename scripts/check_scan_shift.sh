@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: check_scan_shift.sh STITCHED_ODB CHAIN_REPORT [WORK_DIR]
 set -u
 
 name=scan_shift
@@ -14,6 +13,7 @@ odb=${1:-}
 report=${2:-}
 work=${3:-$(mktemp -d)}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+[ -n "$odb" ] || fail "usage: check_scan_shift.sh STITCHED_ODB CHAIN_REPORT [WORK_DIR]"
 [ -r "$odb" ] || fail "cannot read the database '$odb'"
 [ -r "$report" ] || fail "cannot read the chain report '$report'"
 mkdir -p "$work" || fail "cannot make $work"
