@@ -10,7 +10,10 @@ iteratively, rows and columns in turn, and sends it on east at the same rate
 with a status word. Limits and counters sit behind APB4 on their own clock.
 
 The slice is one flat level on ASAP7 with eight ``fakeram_256x64`` macros as
-its banks. The compute clock ``clk`` runs at 1.0625 GHz (941 ps), which is the
+its banks and four engines. The engine count ``ENGINES`` (4 or 8) is a
+constant of ``pcd_slice``. It was set by the first synthesis, which gave
+63,686 cells with four engines and 84,094 with eight, so four is nearest the
+planned 50,000 (runs/ has the record). The compute clock ``clk`` runs at 1.0625 GHz (941 ps), which is the
 coded rate of 34 Gb/s over the 32-bit bus. ``pclk`` runs at 250 MHz and is
 asynchronous to ``clk``.
 
@@ -89,11 +92,11 @@ Costs and budget
 quantity                          value     meaning
 ================================  ========  ============================================
 B                                 1,740     decoder slots for one frame
-R                                 128       group reads in one pass (256 with 4 engines)
+R                                 256       group reads in one pass (128 with 8 engines)
 W                                 0 to 128  groups written back in one pass
 D                                 24        drain slots at the end of every pass
 pass cost                         R + W + D exact, padded with idle slots
-worst-case pass                   R+128+D   280 (408 with 4 engines)
+worst-case pass                   R+128+D   408 (280 with 8 engines)
 stall-breaker cost                3 n       n crossing bits, one read, one idle and one write slot each
 ================================  ========  ============================================
 
@@ -141,9 +144,17 @@ Throughput of the rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At an input error rate of 2e-3 a frame holds about 131 errors. The first row
-pass writes back about 82 of its 128 groups (234 slots), later passes few, so a
-typical frame converges in three or four passes and the budget allows at most
-ten passes (five full iterations) with nothing to write.
+pass writes back about 82 of its 128 groups (362 slots with four engines),
+later passes few, so a typical frame converges in three passes. With nothing to
+write the budget allows at most five passes with four engines and ten with
+eight, so an iteration limit above 3 (four engines) or 5 (eight) is never
+reached.
+
+With four engines each group is read twice in a pass. The first read gives
+engine e codeword 8 t + e of set t and the second gives it codeword 8 t + e + 4.
+A changed group is written back once, as whole words, after both halves are
+solved, because the macro has one write enable and no mask. W is therefore at
+most 128 with either engine count.
 
 Architecture
 ------------
@@ -164,13 +175,14 @@ Architecture
        macro inputs, read capture, transpose for rows or columns, write
        assembly and write-data select
    * - engine ports
-     - ``pcd_engine_port`` (8)
+     - ``pcd_engine_port`` (4)
      - register the eight 8-bit bundles after the long wires and rotate them
        into segment order, and the mirror image on the way back
    * - engines
-     - ``pcd_engine`` (8)
+     - ``pcd_engine`` (4)
      - syndromes over four 64-bit segments, a pipelined closed-form solver
-       with the decoding table, four codeword hold buffers, corrected output
+       with the decoding table, hold buffers for both codewords of three
+       sets, corrected output
    * - sequencer
      - ``pcd_sequencer``
      - frame timelines, the bank wheel, pass order, write-back queue, budget
@@ -203,8 +215,10 @@ common address {slot, t, k}. In a column pass set t = j is read as groups k = 0
 to 3 (i = 8k to 8k + 7), bank b at address {slot, 8k + ((b - t) mod 8), t[4:3]}.
 
 The bank port transposes its 64-bit word into eight 8-bit bundles, one per
-engine. In row mode engine e gets tile row e (word bits 8e to 8e + 7). In
-column mode engine e gets tile column e (word bits e, 8 + e, ..., 56 + e). The
+codeword of the set. In row mode codeword e gets tile row e (word bits 8e to
+8e + 7). In column mode codeword e gets tile column e (word bits e, 8 + e, ...,
+56 + e). With four engines the first read of a group sends codewords 0 to 3
+and the second codewords 4 to 7. The
 engine port places the bundle from bank b at segment byte (b - t) mod 8, which
 undoes the rotation of the bank mapping, so segment k bit q is codeword
 position 64 k + q. Write-back runs the same mapping backwards.
@@ -264,8 +278,12 @@ syndrome register takes the segment. The plan uses three stages: bank capture
 at the macro, engine-port register after the long wires and the rotation, and
 the syndrome register, with the fourth cycle kept in reserve.
 
-Each engine holds four codewords (1,024 bits), so that the reads of a pass never
-wait for a solver. Reads run one per decoder slot. A write-back has priority
+Each engine holds both codewords of three sets (six codewords, 1,536 bits) and
+set t uses tag t mod 3, so that the reads of a pass never wait for a solver.
+With two sets the reads of set t + 2 would wait for the write-back of set t, and
+the end of a pass would need about 42 idle slots, more than D. With three sets
+at most 13 of the 24 drain slots are used at any wheel phase. With eight
+engines an engine holds one codeword of each of four sets. Reads run one per decoder slot. A write-back has priority
 over a read in the same slot.
 
 Clocks, resets and modes
@@ -339,7 +357,7 @@ SRAM clock pins and the bank capture flops hang on the same bank gate.
 The engine gates close as soon as a frame's decoding stops. The bank gates
 open only for an access and its capture. The free-running flops are the bank
 wheel, the frame timelines, the input valid and start-of-frame capture, the
-synchronizers and the gate enables, a few hundred of about 13,000.
+synchronizers and the gate enables, a few hundred of about 12,400.
 
 Scan
 ~~~~
@@ -362,8 +380,8 @@ column is two pairs with a 20 um gap at mid-height, where the ingress (west)
 and egress (east) pins enter. The bank ports sit in a 12 um strip along each
 column's pin edge, where the read data is captured. The macro halo is set
 explicitly to 2 um, since the platform default of 10 um would fill the gap and
-the strip. The eight engines fill the middle in two columns of four, each with
-its engine port on the side toward the banks. The network runs east and west
+the strip. The four engines fill the middle, each with its engine port on the
+side toward the banks. The network runs east and west
 between the bank strips and the engines on M4 and M6. The sequencer and stall
 breaker sit in the centre and the APB registers at the south edge.
 

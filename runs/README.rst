@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis alone, on the commit named.
+Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the macros and 28 ps
+of setup uncertainty, and hold at FF with 8 ps. Before the clock tree the
+clocks are ideal, so the hold figures there only show the macro inputs' 50 ps
+requirement. A record below explains each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - engines
+     - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - r01
+     - f5010fd
+     - 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,961
+     - 83,418
+   * - r02
+     - f5010fd
+     - 8
+     - detailed placement
+     - +45.8
+     - 0
+     - -14.4
+     - not run
+     - not run
+     - 11,921
+     - 79,257
+   * - r03
+     - ce55a66
+     - 4 and 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,442 (4)
+     - 63,686 (4), 84,094 (8)
+   * - r04
+     - ce55a66
+     - 4
+     - detailed placement
+     - +44.7
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 9,262
+     - 60,744
+
+Cell areas include tap and end cap cells after placement and exclude the eight
+macros (5,617.9 um2). Placed cell counts exclude taps and end caps (3,553 in
+r02, 2,972 in r04).
+
+Records
+-------
+
+- r01_r03_engine_count.rst: the engine count from the first synthesized counts.
+- r02_r04_placement.rst: the first placements of the full-size slice.
