@@ -46,7 +46,7 @@ bench: $(BUILD)/bench/Vpcd_slice_tb
 # SIGN-OFF GROUPS USED BY CI
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 FLOW_RTL := $(RTL)
 include flow/flow.mk

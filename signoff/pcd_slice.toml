@@ -27,3 +27,54 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[3]"]
+reason = "word addresses only, protection is ignored, and byte lane 3 holds no field (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes an access from apb_psel in the setup phase and answers in the access phase, so the enable adds nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits outside the fields of CONFIG and SNAPSHOT"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1_n", "u_clk_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "compute reset pin, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage1_n", "u_pclk_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.stage2_n", "u_pclk_reset_sync.stage2_n"]
+reason = "each domain's reset state enters the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_request", "u_registers.config_acknowledge", "u_registers.snapshot_request", "u_registers.snapshot_acknowledge"]
+reason = "toggle handshakes of the configuration update and the counter snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.holding_enable", "u_registers.holding_iter_limit", "u_registers.holding_retry_limit"]
+reason = "held in the APB holding register from the request toggle until the acknowledge returns; the clk shadow loads them three cycles after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.snapshot_frames", "u_registers.snapshot_uncorrectable", "u_registers.snapshot_corrected_bits", "u_registers.snapshot_framing_errors"]
+reason = "snapshot registers hold still between snapshots; APB reads them only when the synchronized acknowledge shows no snapshot pending"
