@@ -59,8 +59,10 @@ module pcd_egress (
     end
   end
 
+  // The reset clears out_data together with out_valid, so the data is zero from
+  // the first edge of a reset even though the beat counter still shows a beat
   always_ff @(posedge clk) begin
-    out_data <= beat_active ? beat_data : 32'd0;
+    out_data <= (beat_active && !reset) ? beat_data : 32'd0;
   end
 
   always_ff @(posedge clk) begin

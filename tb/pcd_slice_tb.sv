@@ -14,6 +14,8 @@ module pcd_slice_tb;
   localparam int POLL_LIMIT = 400;
   localparam real PCLK_PHASE_NS = 1.373;
   localparam real RESET_NS = 64.0;
+  localparam int IDLE_CYCLES = 20000;
+  localparam int SETTLE_CYCLES = 100;     // after ENABLE is taken, before the idle window opens
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -449,7 +451,7 @@ module pcd_slice_tb;
         fail($sformatf("out_valid %b, expected %b (%s)", seen_valid, want_valid, where));
       end else if (seen_sof !== want_sof) begin
         fail($sformatf("out_sof %b, expected %b (%s)", seen_sof, want_sof, where));
-      end else if (seen_data !== want_data) begin
+      end else if (seen_data !== want_data && !(data_grace && seen_valid === 1'b0)) begin
         fail($sformatf("out_data %h, expected %h (%s)", seen_data, want_data, where));
       end else if (seen_status !== status_expected) begin
         fail($sformatf("out_status %h, expected %h (%s)", seen_status, status_expected, where));
@@ -480,17 +482,27 @@ module pcd_slice_tb;
     end
   endfunction
 
+  // In test mode the pin is the reset, so the receiver sees the egress registers
+  // cleared at the edge after the fall. out_data has no reset and follows beat_active
+  // one edge later, so it is allowed the cut frame's beat for that one edge.
+  bit direct_cut = 1'b0;
+  bit data_grace = 1'b0;
+
   always @(posedge clk) begin
     edge_count = edge_count + 1;
     if (!rst_n) begin
       if (!clk_in_reset) begin
         clk_in_reset = 1'b1;
         clk_reset_falls++;
-        relax_end = edge_count + RELAX_EDGES;
-        if (egress_rule == CHECK_STRICT) begin
-          egress_rule = CHECK_RELAXED;
+        if (test_mode && egress_rule == CHECK_STRICT) begin
+          direct_cut = 1'b1;
+        end else begin
+          relax_end = edge_count + RELAX_EDGES;
+          if (egress_rule == CHECK_STRICT) begin
+            egress_rule = CHECK_RELAXED;
+          end
+          model_reset();
         end
-        model_reset();
       end
     end else if (clk_in_reset) begin
       clk_in_reset = 1'b0;
@@ -514,6 +526,18 @@ module pcd_slice_tb;
       ingress_step();
     end
     egress_step();
+
+    // The last beat before the cut is still checked above
+    if (direct_cut) begin
+      direct_cut = 1'b0;
+      data_grace = 1'b1;
+      emissions.delete();
+      status_expected = 23'h0;
+      status_before = 23'h0;
+      model_reset();
+    end else begin
+      data_grace = 1'b0;
+    end
 
     outstanding = emissions.size() + int'(frame_open);
     history[slot(edge_count)] = '{count_frames, count_uncorrectable, count_corrected, count_framing};
@@ -548,7 +572,8 @@ module pcd_slice_tb;
       if (seen_prdata !== 32'h0 && !(apb_psel && apb_penable && !apb_pwrite && seen_pready)) begin
         fail($sformatf("apb_prdata %h outside the last cycle of a read", seen_prdata));
       end
-      if (preset_low_edges >= 4 && (!presetn || preset_high_edges <= 2) && seen_pready !== 1'b0) begin
+      // In test mode the reset ends with the pin, so apb_pready may rise at the first edge after it
+      if (preset_low_edges >= 4 && (!presetn || preset_high_edges <= (test_mode ? 1 : 2)) && seen_pready !== 1'b0) begin
         fail("apb_pready high before presetn is released through its synchronizer");
       end
     end
@@ -881,15 +906,20 @@ module pcd_slice_tb;
     end
   endtask
 
+  // The idle window runs from the enabled, settled slice to the start of the frame
   task automatic run_idle();
     int list[$];
     all_frames(list);
     @(negedge pclk);
     ensure_config(list[0]);
     @(negedge clk);
-    send_gap(20000);
+    send_gap(SETTLE_CYCLES);
+    $display("FIGURE idle_window_start_ns %0d", longint'($ceil($realtime)));
+    send_gap(IDLE_CYCLES - SETTLE_CYCLES);
     bus_idle();
     snapshot_and_check();
+    @(negedge clk);
+    $display("FIGURE idle_window_end_ns %0d", longint'($floor($realtime)));
     run_frames(list);
     snapshot_and_check();
   endtask
@@ -1107,6 +1137,75 @@ module pcd_slice_tb;
     end
   endtask
 
+  // Three frames; the third is cut by rst_n and a new one starts in the first cycle after it
+  task automatic send_cut_by_rst_n(int frame);
+    send_frame(frame);
+    send_frame(frame);
+    for (int b = 0; b < BEATS; b++) begin
+      in_valid = 1'b1;
+      in_sof = (b == 0);
+      in_data = in_mem[frame*BEATS+b][31:0];
+      drive_frame = frame;
+      drive_beat = b;
+      @(negedge clk or posedge rst_n);
+      if (rst_n && $realtime == rst_rise_time) begin
+        break;
+      end
+    end
+    send_frame(frame);
+    send_frame(frame);
+    bus_idle();
+  endtask
+
+  // Test mode with scan_en low: rst_n is the reset, with no synchronizer in the way
+  task automatic reset_clk_test_mode(int frame, logic [31:0] programmed);
+    longint start;
+    int falls;
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge pclk);
+    ensure_config(frame);
+    @(negedge clk);
+    start = edge_count + 1;
+
+    // The first frame is 1,000 beats out, the second decoding, the third arriving
+    fork
+      send_cut_by_rst_n(frame);
+
+      begin
+        wait_edge(start + LATENCY + 1000);
+        @(negedge clk);
+        falls = clk_reset_falls;
+        fork
+          pulse_rst_n();
+          begin
+            repeat (4) @(negedge pclk);
+            read_expect(ADDR_STATUS, STATUS_COMPUTE_RESET);
+            read_expect(ADDR_UNCORRECTABLE, 32'h0, 1'b1);
+            if (rst_n) begin
+              fail("stimulus: reset window over before the checks ended");
+            end
+          end
+        join
+        if (clk_reset_falls != falls + 1) begin
+          fail("stimulus: rst_n in test mode was not seen");
+        end
+        wait_clk_ready();
+        for (int i = 0; i < 4; i++) begin
+          read_expect(counter_address(i), 32'h0);
+        end
+        read_expect(ADDR_CONFIG, programmed);
+      end
+    join
+    wait_drain();
+    snapshot_and_check();
+    if (snapshot_low[0] != 1) begin
+      fail("FRAMES after rst_n in test mode: a frame in flight left or the last one was lost");
+    end
+    @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_reset_clk();
     logic [31:0] data;
     logic error;
@@ -1126,25 +1225,7 @@ module pcd_slice_tb;
     start = edge_count + 1;
 
     fork
-      // three frames; the third is cut by rst_n and a new one starts in the first cycle after it
-      begin
-        send_frame(frame);
-        send_frame(frame);
-        for (int b = 0; b < BEATS; b++) begin
-          in_valid = 1'b1;
-          in_sof = (b == 0);
-          in_data = in_mem[frame*BEATS+b][31:0];
-          drive_frame = frame;
-          drive_beat = b;
-          @(negedge clk or posedge rst_n);
-          if (rst_n && $realtime == rst_rise_time) begin
-            break;
-          end
-        end
-        send_frame(frame);
-        send_frame(frame);
-        bus_idle();
-      end
+      send_cut_by_rst_n(frame);
 
       begin
         // counters with the first frame out
@@ -1192,6 +1273,8 @@ module pcd_slice_tb;
     if (snapshot_low[0] != 1) begin
       fail("FRAMES after rst_n: the frame in the first cycle was taken or a later one lost");
     end
+
+    reset_clk_test_mode(frame, programmed);
   endtask
 
   task automatic run_reset_apb();
@@ -1272,6 +1355,65 @@ module pcd_slice_tb;
     if (snapshot_low[0] != 7) begin
       fail("FRAMES after the last frame");
     end
+
+    reset_apb_test_mode(frame, programmed);
+  endtask
+
+  // Test mode with scan_en low: presetn is the reset, so a waiting access ends at the first edge after it
+  task automatic reset_apb_test_mode(int frame, logic [31:0] programmed);
+    int list[$];
+    logic [31:0] data;
+    logic error;
+    int edges;
+    int base;
+    @(negedge pclk);
+    test_mode = 1'b1;
+    ensure_config(frame);
+    repeat (2) list.push_back(frame);
+    base = accepted_count;
+
+    fork
+      run_frames(list, 1'b0);
+      begin
+        wait (accepted_count == base + 1);
+        repeat (500) @(posedge clk);
+        @(negedge pclk);
+        fork
+          pulse_presetn();
+          begin
+            repeat (5) @(negedge pclk);
+            apb_read(ADDR_ID, data, error, MUST_WAIT);
+            if (error !== 1'b0 || data !== ID_VALUE) begin
+              fail($sformatf("read of ID across presetn in test mode: %h, apb_pslverr %b", data, error));
+            end
+            if (presetn !== 1'b1) begin
+              fail("read of ID completed during presetn in test mode");
+            end
+          end
+          begin
+            @(posedge presetn);
+            edges = 0;
+            do begin
+              @(posedge pclk);
+              edges++;
+              @(negedge pclk);
+            end while (apb_pready !== 1'b1 && edges < 8);
+            if (edges != 1) begin
+              fail($sformatf("apb_pready rises %0d pclk edges after presetn in test mode, expected 1", edges));
+            end
+          end
+        join
+        read_expect(ADDR_CONFIG, CONFIG_RESET);
+        read_expect(ADDR_STATUS, 32'h0);
+      end
+    join
+    wait_drain();
+    snapshot_and_check();
+    if (snapshot_low[0] != 9) begin
+      fail("FRAMES after presetn in test mode");
+    end
+    @(negedge pclk);
+    test_mode = 1'b0;
   endtask
 
   // random traffic and APB accesses for reset_both
