@@ -27,8 +27,10 @@ First round
      - serious
      - Each engine holds rows r and r + 4 (or columns c and c + 4), and a
        changed group is written once after both halves.
-     - Reference model, four-engine mode (W at most 128 by construction). The
-       RTL is built with eight engines only, so no RTL test applies yet.
+     - The slice is built with four engines. Bench run ``table``, frame 4,
+       puts errors in rows 1, 5 and 6 of one tile and of one column group, and
+       the sequencer's assertion holds every pass to R + W + D with W at most
+       128.
    * - 2
      - Configuration waiting for a frame boundary stalls APB on an empty
        slice, and a disabled slice can never be enabled.
@@ -170,3 +172,32 @@ Second round
      - The shadow enable is checked at every start of frame. Frames already
        accepted are decoded and emitted, and later ones are ignored.
      - Bench run ``config`` (disable during back-to-back frames).
+
+Found by the project's own work
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 18
+     - Eight engines synthesized to 84,094 cells, far from the planned 50,000,
+       because each engine with its hold buffers maps to about 7,000 cells.
+     - serious
+     - ``ENGINES`` is 4 (63,686 cells). An engine holds both codewords of
+       three sets, since with two sets the end of a pass would need about 42
+       idle slots, more than D = 24.
+     - runs/ r01 and r03, and every bench run (the vectors are for four
+       engines, with a frame that puts errors in both halves of one group).
+   * - 19
+     - At a reset ``out_data`` kept the cut frame's beat for one edge while
+       ``out_valid`` was already low, against the interface specification.
+     - minor
+     - The egress data register clears with the reset.
+     - Bench run ``reset_clk``, test-mode part, which checks the egress
+       outputs from the first edge of the reset.

@@ -189,7 +189,9 @@ Architecture
        and stop rules, status word
    * - stall breaker
      - ``pcd_stall_breaker``
-     - failed-row and failed-column bitmaps, crossing-bit flips
+     - failed rows and columns of the last pass in each direction, kept as a
+       count (saturating at 5) and the first four indices, which is all that
+       the rules read; crossing-bit flips
    * - egress
      - ``pcd_egress``
      - reads groups into two hold registers, shifts them east at 32 bits a
