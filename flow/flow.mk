@@ -93,4 +93,39 @@ ci-flow: $(FLOW_PLACED_ODB)
 	  || { cat $(FLOW_BUILD)/gpl/check_floorplan.rpt; exit 1; }
 	@grep -E "^(FAIL|FLOORPLAN)" $(FLOW_BUILD)/gpl/check_floorplan.rpt
 
+# STAGES AFTER PLACEMENT
+# The Liberty views are written one corner a session: with both corners loaded, the fast
+# view takes the slow clock-to-output and hides hold misses at the top.
+FLOW_VIEW_CORNERS ?= ss ff
+FLOW_FINAL_ODB = $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+
+$(eval $(call flow_stage,cts,$(FLOW_LEGAL_ODB),$(FLOW_SDC)))
+$(eval $(call flow_stage,grt,$(FLOW_BUILD)/cts/$(FLOW_TOP).odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,fill,$(FLOW_BUILD)/drt/$(FLOW_TOP).odb,$(FLOW_SDC)))
+
+define flow_view
+	@echo "flow: final view $(1)"
+	@$(FLOW_ENV) FLOW_STAGE_DIR=$(FLOW_BUILD)/final FLOW_VIEW_CORNER=$(1) \
+	  /usr/bin/time -f "%e s wall, %M kB peak" -o $(FLOW_BUILD)/final/time_$(1).txt \
+	  $(OPENROAD) -no_init -exit flow/final.tcl > $(FLOW_BUILD)/final/view_$(1).log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/final/view_$(1).log; exit 1; }
+
+endef
+
+$(FLOW_BUILD)/final/inputs.sha256: flow/final.tcl $(FLOW_PHYSICAL) $(FLOW_SDC) FORCE
+	$(flow_stamp)
+
+$(FLOW_FINAL_ODB): $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/fill/$(FLOW_TOP).odb
+	$(call flow_run,final,$(OPENROAD) -no_init -exit flow/final.tcl)
+	$(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_view,$(corner)))
+
+.PHONY: cts grt drt fill final route gds
+
+cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+grt: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
+drt route: $(FLOW_BUILD)/drt/$(FLOW_TOP).odb
+fill: $(FLOW_BUILD)/fill/$(FLOW_TOP).odb
+final gds: $(FLOW_FINAL_ODB)
+
 .DEFAULT_GOAL := $(flow_default_goal)

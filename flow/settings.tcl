@@ -90,6 +90,42 @@ set sync_first_stage {*stage1*}           ;# pcd_sync first stage, by register n
 set place_density 0.60
 set max_threads 8
 
+# CLOCK TREE
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_wire_layer M5                 ;# 19 ohm/um, against the platform's 51
+set cts_cluster_size 20
+set cts_cluster_diameter 50           ;# um
+set macro_clock_pin clk
+set macro_delay_buffer BUFx4f_ASAP7_75t_L
+set macro_delay_limit 6
+set macro_clock_tolerance 8           ;# ps, macro pin against its capture flops at SS
+set clock_gate_pins {CLK GCLK}        ;# input and output of the kit's ICG
+
+# TIMING REPAIR
+# Margins in ps, above the constraints' uncertainty
+set setup_margin 5
+set hold_margin 5
+set hold_buffer_percent 20
+
+# GLOBAL ROUTE
+# Lower layers are derated harder, to leave room for pin access on M2 and M3.
+set route_adjustments {M2 0.45 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set congestion_iterations 100
+set antenna_iterations 5
+
+# DETAILED ROUTE
+set route_end_iteration 64
+set route_threads 8
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# FINAL
+set rcx_rules $platform_dir/rcx_patterns.rules
+set cell_gds $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds
+set empty_gds_cells $macro_master     ;# the fakeram ships no layout
+
 # Local overrides for experiments, kept in the build folder
 if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
   source $::env(FLOW_OVERRIDES)

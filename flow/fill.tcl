@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage drt
+set ::clock_tree_built 1
+load_timing
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/drt/$top.spef
+}
+
+# FILLER CELLS
+# Every free site of every row is filled, beside the taps and end caps.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $stage_dir/placement.rpt
+
+# CHECKS AND REPORTS
+check_macros
+check_supplies
+
+# report_stage estimates every net from placement, which would replace the extracted
+# parasitics, so its estimate is held off while it runs.
+rename estimate_parasitics placement_parasitics
+proc estimate_parasitics {args} {}
+report_stage 10
+rename estimate_parasitics {}
+rename placement_parasitics estimate_parasitics
+
+save_stage
+save_picture fill
