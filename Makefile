@@ -12,7 +12,7 @@ BENCH_FILES := tb/pcd_slice_tb.sv
 CELL_MODELS := tb/cells/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_L.v
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "~") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all test model cases bench function early floorplan-check signoff clean
+.PHONY: all test model cases bench function early signoff clean
 
 all: test
 
@@ -53,6 +53,18 @@ include flow/flow.mk
 
 early: $(FLOW_PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
+
+include scripts/checks.mk
+
+# SIGN-OFF
+# The whole run of the sign-off command on the final layout, then the project's own
+# checks of the targets that the command does not measure. The run's verdict is
+# kept, and the target fails when either part fails.
+signoff: $(FLOW_FINAL_ODB)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/pcd_slice || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CI: sign-off's function checks, the flow through global placement with its
 # floorplan and scan targets, and the early constraint checks on the placed design

@@ -50,6 +50,10 @@ set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Filler cells only close the rows and are no part of the utilization
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst

@@ -1,0 +1,112 @@
+# SETTINGS
+CHECKS_DIR ?= $(FLOW_BUILD)/checks
+CHECKS_PLACED_DIR ?= $(CHECKS_DIR)/placed
+CHECKS_SDC ?= $(FLOW_CONSTRAINTS)/$(FLOW_TOP).func.sdc
+CHECKS_CASES ?= tests/cases
+CHECKS_CHAINS ?= $(FLOW_BUILD)/gpl/chains.rpt
+CHECKS_NETLIST ?= $(FLOW_BUILD)/final/$(FLOW_TOP).v
+CHECKS_SKEW_SPEF ?= $(FLOW_BUILD)/final/$(FLOW_TOP).ss.spef
+STA ?= sta
+
+CHECKS_FINAL := floorplan vt_mix gated_flops bank_latency reset_x scan_shift power clock_skew
+CHECKS_PLACED := floorplan vt_mix gated_flops bank_latency scan_shift
+CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES)
+
+# RUNNER
+# Runs check $(1) in folder $(2) with the command $(3), shows its FIGURE and CHECK lines
+# and writes its verdict to NAME.result. The recipe itself never fails, so that a failed
+# check stops no other one. A check passes only with a zero exit status and a CHECK PASS
+# line, so a check that cannot run fails.
+define checks_run
+	@mkdir -p $(2)
+	@rm -f $(2)/$(1).result
+	@echo "check: $(1)"
+	@( $(3) ) > $(2)/$(1).log 2>&1; status=$$?; log=$(2)/$(1).log; \
+	  if [ $$status -ne 0 ] && ! grep -q "^CHECK FAIL" $$log; then \
+	    echo "CHECK FAIL $(1): exit status $$status, see $$log" >> $$log; \
+	  fi; \
+	  if [ $$status -eq 0 ] && grep -q "^CHECK PASS" $$log && ! grep -q "^CHECK FAIL" $$log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; \
+	  fi; \
+	  grep -E "^(FIGURE|CHECK) " $$log; \
+	  echo "$(1) $$verdict$$(awk '$$1 == "FIGURE" { printf " %s=%s", $$2, $$3 }' $$log)" > $(2)/$(1).result
+endef
+
+# Collects the verdicts of the checks $(1) in folder $(2) into summary.txt. A check
+# without a verdict counts as failed.
+define checks_summary
+	@for name in $(1); do \
+	  if [ -s $(2)/$$name.result ]; then cat $(2)/$$name.result; else echo "$$name FAIL no result"; fi; \
+	done > $(2)/summary.txt
+	@echo "checks: summary in $(2)/summary.txt"
+	@cat $(2)/summary.txt
+	@! grep -qv "^[a-z_]* PASS" $(2)/summary.txt
+endef
+
+# CHECK COMMANDS
+# Each takes the database in $(1) and the output folder in $(2).
+# The floorplan script gives PASS and FAIL items, which are turned into a verdict here.
+checks_floorplan = $(CHECKS_ENV) CHECK_DB=$(1) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+    > $(2)/floorplan.rpt 2>&1; \
+  status=$$?; \
+  cat $(2)/floorplan.rpt; \
+  sed -n -E 's/^(PASS|FAIL) +aspect ([0-9.]+) .*/FIGURE core_aspect \2/p; s/^(PASS|FAIL) +utilization ([0-9.]+)% .*/FIGURE utilization_pct \2/p' \
+    $(2)/floorplan.rpt; \
+  if [ $$status -eq 0 ] && grep -q "^FLOORPLAN CHECK PASSED" $(2)/floorplan.rpt; then \
+    echo "CHECK PASS floorplan"; \
+  else \
+    echo "CHECK FAIL floorplan: $$(grep -c "^FAIL" $(2)/floorplan.rpt) items failed, first: $$(grep -m1 "^FAIL" $(2)/floorplan.rpt || tail -1 $(2)/floorplan.rpt)"; \
+    exit 1; \
+  fi
+
+checks_vt_mix = $(CHECKS_ENV) CHECK_DB=$(1) $(OPENROAD) -no_init -exit scripts/check_vt_mix.tcl
+
+checks_gated_flops = $(CHECKS_ENV) CHECK_DB=$(1) CHECK_REPORT=$(2)/gated_flops.rpt \
+  $(OPENROAD) -no_init -exit scripts/check_gated_flops.tcl
+
+checks_bank_latency = $(CHECKS_ENV) CHECK_DB=$(1) $(OPENROAD) -no_init -exit scripts/check_bank_latency.tcl
+
+checks_scan_shift = $(CHECKS_ENV) scripts/check_scan_shift.sh $(1) $(CHECKS_CHAINS) $(2)/scan_shift
+
+checks_reset_x = $(CHECKS_ENV) scripts/check_reset_x.sh $(CHECKS_NETLIST) $(2)/reset_x
+
+# ASAP7 has a single set of extraction rules, so where final/ holds no typical SPEF the
+# slow one carries the same parasitics.
+checks_power = $(CHECKS_ENV) scripts/check_power_activity.sh $(CHECKS_NETLIST) $(CHECKS_CASES) $(2)/power \
+  || exit 1; \
+  spef=$$(ls $(FLOW_BUILD)/final/$(FLOW_TOP).tt.spef $(FLOW_BUILD)/final/$(FLOW_TOP).ss.spef 2>/dev/null | head -1); \
+  echo "power: parasitics from $${spef:-nowhere}"; \
+  $(CHECKS_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SDC=$(CHECKS_SDC) CHECK_TOP=$(FLOW_TOP) \
+    CHECK_IDLE=$(2)/power/idle.saif CHECK_LOAD=$(2)/power/load.saif CHECK_SPEF=$$spef \
+    $(STA) -no_init -exit scripts/check_power_ratio.tcl
+
+checks_clock_skew = $(CHECKS_ENV) CHECK_DB=$(1) CHECK_SDC=$(CHECKS_SDC) CHECK_SPEF=$(CHECKS_SKEW_SPEF) \
+  $(OPENROAD) -no_init -exit scripts/check_clock_skew.tcl
+
+# FINAL LAYOUT
+.PHONY: own-checks $(addprefix own-check-,$(CHECKS_FINAL))
+
+own-check-floorplan own-check-vt_mix own-check-gated_flops own-check-bank_latency own-check-clock_skew: $(FLOW_FINAL_ODB)
+own-check-scan_shift: $(FLOW_FINAL_ODB) $(FLOW_PLACED_ODB)
+own-check-reset_x own-check-power: $(FLOW_FINAL_ODB)
+
+$(addprefix own-check-,$(CHECKS_FINAL)): own-check-%:
+	$(call checks_run,$*,$(CHECKS_DIR),$(call checks_$*,$(FLOW_FINAL_ODB),$(CHECKS_DIR)))
+
+own-checks: $(addprefix own-check-,$(CHECKS_FINAL))
+	$(call checks_summary,$(CHECKS_FINAL),$(CHECKS_DIR))
+
+# DETAILED PLACEMENT
+# The checks that hold before the clock tree, on the legalized database
+.PHONY: own-checks-placed $(addprefix own-check-placed-,$(CHECKS_PLACED))
+
+own-check-placed-floorplan own-check-placed-vt_mix own-check-placed-gated_flops own-check-placed-bank_latency: $(FLOW_LEGAL_ODB)
+own-check-placed-scan_shift: $(FLOW_LEGAL_ODB) $(FLOW_PLACED_ODB)
+
+$(addprefix own-check-placed-,$(CHECKS_PLACED)): own-check-placed-%:
+	$(call checks_run,$*,$(CHECKS_PLACED_DIR),$(call checks_$*,$(FLOW_LEGAL_ODB),$(CHECKS_PLACED_DIR)))
+
+own-checks-placed: $(addprefix own-check-placed-,$(CHECKS_PLACED))
+	$(call checks_summary,$(CHECKS_PLACED),$(CHECKS_PLACED_DIR))
