@@ -392,12 +392,22 @@ Signals route on M2 to M7. M8 and M9 belong to the chip's grid.
 Outline
 ~~~~~~~
 
-The outline is set at RTL freeze from the synthesized area at 46% utilization,
-standard cells and macros over the core area, with an aspect ratio of 1.0 to
-1.3. Each macro is 16.72 x 42.0 um (702 um2 from the LEF), 5,618 um2 for eight.
-The first estimate is 9,700 um2 of standard cells after repair, so a core of
-about 33,300 um2, roughly 166 um wide by 201 um high. The trial outline and its
-cell counts are recorded in runs/.
+The outline is fixed at RTL freeze from the synthesized area at 46%
+utilization, standard cells and macros over the core area, with an aspect
+ratio of 1.0 to 1.3. The frozen RTL synthesizes to 63,585 cells and 8,433.5 um2
+of standard cells. Each macro is 16.72 x 42.0 um (702.2 um2 from the LEF), so
+the eight take 5,617.9 um2. The core is therefore
+
+- area: (8,433.5 + 5,617.9) / 0.46 = 30,546.6 um2,
+- height: 196.02 um, set by the bank columns (four macros of 42.0 um, the 20 um
+  gap, the halos) and rounded to the row grid,
+- width: 155.90 um, which gives the area, rounded to the placement grid,
+- aspect ratio: 196.02 / 155.90 = 1.257.
+
+The die adds 2.16 um on each side for the pins. Cell area then grows from the
+synthesized 8,433.5 um2 to 9,260 um2 with scan flops, taps and placement repair
+(48.7%) and to 10,626 um2 after the clock tree and hold repair (53.2%), as
+recorded in runs/.
 
 Power grid
 ~~~~~~~~~~

@@ -451,7 +451,7 @@ module pcd_slice_tb;
         fail($sformatf("out_valid %b, expected %b (%s)", seen_valid, want_valid, where));
       end else if (seen_sof !== want_sof) begin
         fail($sformatf("out_sof %b, expected %b (%s)", seen_sof, want_sof, where));
-      end else if (seen_data !== want_data && !(data_grace && seen_valid === 1'b0)) begin
+      end else if (seen_data !== want_data) begin
         fail($sformatf("out_data %h, expected %h (%s)", seen_data, want_data, where));
       end else if (seen_status !== status_expected) begin
         fail($sformatf("out_status %h, expected %h (%s)", seen_status, status_expected, where));
@@ -482,11 +482,9 @@ module pcd_slice_tb;
     end
   endfunction
 
-  // In test mode the pin is the reset, so the receiver sees the egress registers
-  // cleared at the edge after the fall. out_data has no reset and follows beat_active
-  // one edge later, so it is allowed the cut frame's beat for that one edge.
+  // In test mode the pin is the reset, so the receiver sees every egress output
+  // cleared at the edge after the fall
   bit direct_cut = 1'b0;
-  bit data_grace = 1'b0;
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
@@ -530,13 +528,10 @@ module pcd_slice_tb;
     // The last beat before the cut is still checked above
     if (direct_cut) begin
       direct_cut = 1'b0;
-      data_grace = 1'b1;
       emissions.delete();
       status_expected = 23'h0;
       status_before = 23'h0;
       model_reset();
-    end else begin
-      data_grace = 1'b0;
     end
 
     outstanding = emissions.size() + int'(frame_open);
