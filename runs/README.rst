@@ -65,6 +65,28 @@ requirement. A record below explains each run that decided something.
      - not run
      - 9,262
      - 60,744
+   * - r05
+     - 450f891
+     - 4
+     - clock tree
+     - +4.3
+     - 0
+     - -0.7
+     - not run
+     - not run
+     - 10,626
+     - 72,626
+   * - r05
+     - 450f891
+     - 4
+     - global route
+     - +5.6
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 10,679
+     - 73,353
 
 Cell areas include tap and end cap cells after placement and exclude the eight
 macros (5,617.9 um2). Placed cell counts exclude taps and end caps (3,553 in
@@ -75,3 +97,4 @@ Records
 
 - r01_r03_engine_count.rst: the engine count from the first synthesized counts.
 - r02_r04_placement.rst: the first placements of the full-size slice.
+- r05_first_pass.rst: the first pass through clock tree and routing.

@@ -1,0 +1,60 @@
+First pass through the clock tree and routing (r05)
+===================================================
+
+r05 takes the frozen RTL with four engines from synthesis through the clock
+tree, timing repair and global routing, then detailed routing (make drt, then
+make final). The flow scripts are those of commit 450f891. The same stages ran
+first on the eight-engine database of r02 while the scripts were written; that
+run reached global route (setup +9.2 ps, hold +5.0 ps, no overflow, 94,304
+cells) and its detailed routing was stopped after 44 minutes with 26,755
+violations left after the first iteration, mostly M2 end-of-line spacing.
+
+Clock tree
+----------
+
+The tree is built on M5 wires with BUFx12f and BUFx16f. Each macro clock pin is
+taken off the macro tree and hung on its bank gate's register tree, then
+balanced against the bank port's capture flops with up to six BUFx4f. At SS
+the macro pins arrive within 23 ps of their capture flops' mean (bank 2 is the
+worst, 467.6 ps against 444.5). The registers on port paths lie within 29.9 ps
+of their mean on ``clk`` and 64.0 ps on ``pclk`` at SS::
+
+    clk   ss    107 registers:  404.3 to  455.1, mean of all registers  425.2, worst offset   29.9
+    pclk  ss     89 registers:   52.7 to  120.2, mean of all registers  116.7, worst offset   64.0
+
+The SDC is sourced again after the tree, so the port budgets count from the
+mean arrival. Hold repair at FF then inserted 9,894 hold buffers at 6,845
+endpoints::
+
+    [INFO RSZ-0046] Found 6845 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 9894 hold buffers.
+
+Most of them sit on scan paths (QN to SI), which the flow times with
+``scan_en`` free so that shift mode gets its hold repair. The chains are
+stitched by location without regard to the gated branches, so many hops cross
+from one branch to another with a large skew. Stitching each chain within a
+branch would remove most of them. This is the main open point of the tree: it
+costs about 12,000 cells (60,711 placed, 72,626 after the tree) and much of the
+detailed routing time.
+
+The region gates are not next to the clock root. The tree builder puts them on
+a tree of their own, 5 to 10 buffers deep, and balances their latency with
+delay buffers. This is the second open point.
+
+Figures
+-------
+
+==================  ============  ============  ============
+figure              placement     clock tree    global route
+==================  ============  ============  ============
+setup WNS at SS     +65.1 ps      +4.3 ps       +5.6 ps
+setup TNS at SS     0             0             0
+hold WNS at FF      -14.3 ps      -0.7 ps       +5.0 ps
+cells               60,711        72,626        73,353
+cell area (um2)     9,260         10,626        10,679
+utilization         48.7%         53.2%         53.3%
+overflow                                        0
+==================  ============  ============  ============
+
+Global routing uses 20.3% of the resources of M2 to M7 (M2 34.3%, M3 39.2%,
+M4 25.4%) and 558 mm of wire, with no overflow in any layer.
