@@ -87,6 +87,17 @@ requirement. A record below explains each run that decided something.
      - not run
      - 10,679
      - 73,353
+   * - r05
+     - 450f891
+     - 4
+     - detailed route
+     - +42.2
+     - 0
+     - -5.1
+     - 0
+     - 0 (router)
+     - 10,679
+     - 73,353
 
 Cell areas include tap and end cap cells after placement and exclude the eight
 macros (5,617.9 um2). Placed cell counts exclude taps and end caps (3,553 in

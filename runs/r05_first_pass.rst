@@ -44,17 +44,38 @@ delay buffers. This is the second open point.
 Figures
 -------
 
-==================  ============  ============  ============
-figure              placement     clock tree    global route
-==================  ============  ============  ============
-setup WNS at SS     +65.1 ps      +4.3 ps       +5.6 ps
-setup TNS at SS     0             0             0
-hold WNS at FF      -14.3 ps      -0.7 ps       +5.0 ps
-cells               60,711        72,626        73,353
-cell area (um2)     9,260         10,626        10,679
-utilization         48.7%         53.2%         53.3%
-overflow                                        0
-==================  ============  ============  ============
+==================  ===========  ===========  ============  ==============
+figure              placement    clock tree   global route  detailed route
+==================  ===========  ===========  ============  ==============
+setup WNS at SS     +65.1 ps     +4.3 ps      +5.6 ps       +42.2 ps
+setup TNS at SS     0            0            0             0
+hold WNS at FF      -14.3 ps     -0.7 ps      +5.0 ps       -5.1 ps
+hold TNS at FF      -3,938 ps    -1.1 ps      0             -17.8 ps
+cells               60,711       72,626       73,353        73,353
+cell area (um2)     9,260        10,626       10,679        10,679
+utilization         48.7%        53.2%        53.3%         53.3%
+overflow                                      0
+router violations                                           0
+==================  ===========  ===========  ============  ==============
 
 Global routing uses 20.3% of the resources of M2 to M7 (M2 34.3%, M3 39.2%,
 M4 25.4%) and 558 mm of wire, with no overflow in any layer.
+
+Detailed routing
+----------------
+
+Detailed routing took 107 minutes on 8 threads and 26.5 GB. The router's own
+count went from 22,055 violations after the first iteration to 2,397, 1,591,
+and then 43, 12, 6 and 0::
+
+    [INFO DRT-0199]   Number of violations = 22055.
+    [INFO DRT-0199]   Number of violations = 2397.
+    [INFO DRT-0199]   Number of violations = 1591.
+    [INFO DRT-0199]   Number of violations = 0.
+
+With parasitics extracted from the routed wires, setup at SS gains 37 ps over
+global route (+42.2 ps, on the paired read of engine 0's hold buffers into
+engine 1's output register), and hold at FF loses 10 ps (-5.1 ps, TNS
+-17.8 ps). The hold misses are to be mended by an ECO on the routed database.
+The layout picture is r05_routed.png. Fill, the final views and the whole
+sign-off run had not been made when this record was written.
