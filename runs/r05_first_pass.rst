@@ -77,5 +77,49 @@ With parasitics extracted from the routed wires, setup at SS gains 37 ps over
 global route (+42.2 ps, on the paired read of engine 0's hold buffers into
 engine 1's output register), and hold at FF loses 10 ps (-5.1 ps, TNS
 -17.8 ps). The hold misses are to be mended by an ECO on the routed database.
-The layout picture is r05_routed.png. Fill, the final views and the whole
-sign-off run had not been made when this record was written.
+The layout picture is r05_routed.png.
+
+Sign-off groups on the final layout
+-----------------------------------
+
+After fill and the final stage (GDS, netlist, SPEF, LEF and Liberty views), the
+sign-off command ran by groups in parallel, each with its own output folder:
+timing, layout, and structure, crossings and size. A whole run, with gate-level
+simulation, equivalence, DRC and LVS, was not made in the time left.
+
+====================  ======  =================================================
+check                 result  figure or miss
+====================  ======  =================================================
+placement, macros,    pass    core 155.90 x 196.02 um, utilization 53.3%
+grid, antenna
+routing               pass    0 violations, 444 mm of wire, none on M8 or M9
+power                 pass    41.9 mW on the workload (12.8 mW cells, 29.1 mW
+                              macros)
+ir                    pass    2.97% (20.8 mV), fed over the top straps, not
+                              from bump sites
+corners, parasitics,  pass
+sdc, constrained,
+exceptions
+structure, crossings, pass    63,577 synthesized cells
+size
+slack                 open    func setup +42.2 ps (SS); func hold -5.1 ps (FF,
+                              10 endpoints on scan-in pins); shift setup
+                              -2.89 ns and removal -0.16 ns on the reset pins
+clocks                open    clock-pin slew 91.8 ps at TT on two reset
+                              synchronizer flops (limit 60); skew 81.9 ps,
+                              port skew 52.2 ps
+electrical            open    55 pins over the 0.32 ns slew limit at SS, 23
+                              APB inputs with no port buffer
+====================  ======  =================================================
+
+The slack lines as the command printed them::
+
+    fail hold/func/FF: -0.005087 ns (at least 0), u_sequencer.access[8]$_SDFF_PP0_/QN to beat_active$_SDFFE_PP0P_/SI; 10 of 25655 endpoints miss
+    fail setup/shift/SS: -2.8935 ns (at least 0), rst_n to u_registers.u_compute_reset_sync.stage1$_DFF_P_/D; 2 of 25661 endpoints miss
+    fail removal/shift/SS: -0.16196 ns (at least 0), rst_n to u_clk_reset_sync.stage1_n$_DFF_PN0_/RESETN; 4 of 4 endpoints miss
+
+The shift-mode misses come from the shift SDC, which gives the reset pins a
+3.0 ns input delay and no bound, while test mode hands them straight to the
+resets. The func hold misses and the slew misses are for an ECO on the routed
+database. The IR figure is fed over every top strap, which the sign-off notes
+call optimistic; the bump sites at 50 um still have to be given as sources.
