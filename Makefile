@@ -57,12 +57,13 @@ early: $(FLOW_PLACED_ODB)
 include scripts/checks.mk
 
 # SIGN-OFF
-# The whole run of the sign-off command on the final layout, then the project's own
-# checks of the targets that the command does not measure. The run's verdict is
-# kept, and the target fails when either part fails.
+# The whole run of the sign-off command on the final layout, which writes its figures
+# to runs/signoff.csv, then the project's own checks of the targets that the command
+# does not measure. The run's verdict is kept, and the target fails when either part
+# fails.
 signoff: $(FLOW_FINAL_ODB)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/pcd_slice || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(BUILD)/signoff/pcd_slice || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

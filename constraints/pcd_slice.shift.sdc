@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_case_analysis 1 [get_ports scan_en]
 # Scan shift: the reset pins drive the resets directly, bypassing the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# Scan shift: both resets are held inactive while the chains shift, or the flops would
+# clear between shift edges (integration notes, Test). Reset timing is judged in
+# func, where the pins are asynchronous inputs released through the synchronizers.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -22,8 +27,7 @@ set clk_edge [at_mean_arrival clk]
 set pclk_edge [at_mean_arrival pclk]
 
 # CLK PORTS
-# With test_mode high the reset pins drive the resets directly, so in shift they are
-# ordinary test inputs with the same budget as the other ports.
+# The reset pins are held by case analysis above; their budgets stand for completeness.
 set clk_inputs [get_ports {in_* rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set clk_outputs [get_ports {out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$clk_edge -max 3000 $clk_inputs

@@ -47,7 +47,8 @@ Test
 ----
 
 ``scan_en`` and ``test_mode`` must be 0 in functional mode. In scan shift both
-clocks run at 10 ns with both pins at 1. Chains 0 to 7 shift on ``clk`` and chain
+clocks run at 10 ns with both pins at 1, and ``rst_n`` and ``presetn`` are held
+at 1 so that no flop clears between shift edges. Chains 0 to 7 shift on ``clk`` and chain
 8 on ``pclk``. Each chain is one clock domain, and each flop has only an
 inverted output, so a chain inverts when its length is odd. The chain lists
 are written by the flow to build/pcd_slice/gpl/chains.rpt.

@@ -302,7 +302,7 @@ pclk     4.0 ns   120 ps             8 ps
 =======  =======  =================  ===================
 
 In scan shift (mode ``shift``) both clocks run at 10 ns with ``scan_en`` and
-``test_mode`` high.
+``test_mode`` high, and ``rst_n`` and ``presetn`` held high (inactive).
 
 Resets
 ~~~~~~

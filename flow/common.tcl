@@ -35,6 +35,7 @@ proc load_timing {} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use
+  set_max_fanout $::max_fanout [current_design]
 
   read_sdc_strict $constraints_dir/$top.func.sdc
   read_sdc_strict $constraints_dir/$top.derate.sdc

@@ -27,9 +27,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -dont_use_dummy_load -repair_clock_nets
 
-# MACRO CLOCK LEAVES
-# Leaf nets below a gated net are found by walking down through the tree and delay
-# buffers.
 proc is_buffer {master} {
   global buffer_masters
   set name [$master getName]
@@ -39,6 +36,71 @@ proc is_buffer {master} {
   }
   return $buffer_masters($name)
 }
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# FAR CLOCK SINKS
+# The builder can leave a sink far from the buffer that drives it: at r05 the compute
+# reset synchronizer hung 114 um from its tree buffer, with 91.8 ps of clock slew at TT
+# against sign-off's 60. The flops of a tree net beyond the reach get a buffer of their
+# own at their centre, driven from the same net. Tree buffers and clock gates are left
+# alone, since a buffer in front of them would delay a whole branch.
+set db [ord::get_db]
+set reach [expr {round($clock_leaf_reach * $dbu)}]
+set leaf_master [$db findMaster $clock_leaf_buffer]
+set far_report [open $stage_dir/far_sinks.rpt w]
+set index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} continue
+  lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[is_buffer $master] || [string match ICG* [$master getName]]} continue
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_far_$index]
+  set far_net [odb::dbNet_create $block clknet_far_$index]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+    puts $far_report "[$net getName] [[$driver getInst] getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to clkbuf_far_$index"
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts $far_report "far sinks: $index buffers added"
+close $far_report
+global_connect
+
+# MACRO CLOCK LEAVES
+# Leaf nets below a gated net are found by walking down through the tree and delay
+# buffers.
 
 proc clock_leaves {net} {
   set leaves {}
@@ -77,7 +139,6 @@ proc distance {box x y} {
 
 # Each macro gets a buffer of its own, a copy of the leaf buffer nearest its pin, driven
 # from the same net. Where the gated net has no buffers, the pin goes back on it.
-set db [ord::get_db]
 set halo [expr {round($macro_halo * $dbu)}]
 set index 0
 dict for {macro gated_net} $macro_clocks {

@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage drt
+load_stage eco
 set ::clock_tree_built 1
 load_timing
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/drt/$top.spef
+  read_spef -corner $corner $build/eco/$top.spef
 }
 
 # FILLER CELLS

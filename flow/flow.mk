@@ -102,7 +102,8 @@ FLOW_FINAL_ODB = $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 $(eval $(call flow_stage,cts,$(FLOW_LEGAL_ODB),$(FLOW_SDC)))
 $(eval $(call flow_stage,grt,$(FLOW_BUILD)/cts/$(FLOW_TOP).odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC)))
-$(eval $(call flow_stage,fill,$(FLOW_BUILD)/drt/$(FLOW_TOP).odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,eco,$(FLOW_BUILD)/drt/$(FLOW_TOP).odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,fill,$(FLOW_BUILD)/eco/$(FLOW_TOP).odb,$(FLOW_SDC)))
 
 define flow_view
 	@echo "flow: final view $(1)"
@@ -120,11 +121,12 @@ $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/fill/$(FLOW_T
 	$(call flow_run,final,$(OPENROAD) -no_init -exit flow/final.tcl)
 	$(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_view,$(corner)))
 
-.PHONY: cts grt drt fill final route gds
+.PHONY: cts grt drt eco fill final route gds
 
 cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 grt: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
 drt route: $(FLOW_BUILD)/drt/$(FLOW_TOP).odb
+eco: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb
 fill: $(FLOW_BUILD)/fill/$(FLOW_TOP).odb
 final gds: $(FLOW_FINAL_ODB)
 

@@ -44,7 +44,7 @@ set target_utilization 0.46
 set target_aspect 1.21                ;# height over width, from the outline estimate
 set aspect_range {1.0 1.3}
 set die_margin 2.16                   ;# core to die edge, eight rows
-set fixed_core {}                     ;# {width height} in um once the outline is frozen
+set fixed_core {155.85 196.00}        ;# um, the estimate at RTL freeze (specification, Outline)
 set macro_halo 2.0
 set bank_gap 20.0
 set bank_strip 12.0
@@ -101,12 +101,29 @@ set macro_delay_buffer BUFx4f_ASAP7_75t_L
 set macro_delay_limit 6
 set macro_clock_tolerance 8           ;# ps, macro pin against its capture flops at SS
 set clock_gate_pins {CLK GCLK}        ;# input and output of the kit's ICG
+set clock_leaf_reach 60.0             ;# um; flops farther from their tree buffer get one of their own
+set clock_leaf_buffer BUFx4f_ASAP7_75t_L
 
 # TIMING REPAIR
 # Margins in ps, above the constraints' uncertainty
 set setup_margin 5
-set hold_margin 5
+# After the tree, hold is repaired with a wider margin: at r05 (5 ps at both stages)
+# detailed routing took 10 ps of hold at FF from scan inputs, +5.0 ps at global route
+# and -5.1 ps after. Repair on global-route parasitics is slow (a 15 ps margin there
+# had not passed its first iteration over 9,106 endpoints in 20 minutes), so the
+# margin is taken on placement parasitics.
+set hold_margin 15
+set grt_hold_margin 5
 set hold_buffer_percent 20
+# Slew and capacitance margins in percent of the Liberty limits, for repair on global-route
+# parasitics: routed wires came out longer than the estimate (r05: 55 pins over at SS).
+set slew_margin 10
+set cap_margin 10
+# Fanout bound for repair, in the flow only (Liberty and the constraints set none): at r05
+# a repair buffer drove 129 loads over 30 um, 0.366 ns of slew at FF after routing.
+set max_fanout 64
+set port_buffer BUFx4f_ASAP7_75t_L
+set clock_ports {clk pclk}
 
 # GLOBAL ROUTE
 # Lower layers are derated harder, to leave room for pin access on M2 and M3.
@@ -117,6 +134,12 @@ set antenna_iterations 5
 # DETAILED ROUTE
 set route_end_iteration 64
 set route_threads 8
+
+# ECO ON THE ROUTED DATABASE
+# Hold and slew repair on the extracted parasitics of detailed routing, with only the
+# new and resized cells moved and only their nets routed again.
+set eco_hold_margin 5
+set eco_slew_margin 5
 
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -27,6 +27,10 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 [power]
 mode = "func"
 workload = "test=workload"
+# Bump sites at a 50 um pitch for each rail: the crossings of the M9 and M8 straps of
+# the chip grid (flow settings, chip_strap), one feed point a bump.
+sources.VDD = [["M9", 17.86, 17.86], ["M9", 17.86, 67.86], ["M9", 17.86, 117.86], ["M9", 17.86, 167.86], ["M9", 67.86, 17.86], ["M9", 67.86, 67.86], ["M9", 67.86, 117.86], ["M9", 67.86, 167.86], ["M9", 117.86, 17.86], ["M9", 117.86, 67.86], ["M9", 117.86, 117.86], ["M9", 117.86, 167.86]]
+sources.VSS = [["M9", 14.66, 14.66], ["M9", 14.66, 64.66], ["M9", 14.66, 114.66], ["M9", 14.66, 164.66], ["M9", 64.66, 14.66], ["M9", 64.66, 64.66], ["M9", 64.66, 114.66], ["M9", 64.66, 164.66], ["M9", 114.66, 14.66], ["M9", 114.66, 64.66], ["M9", 114.66, 114.66], ["M9", 114.66, 164.66]]
 
 # STRUCTURE
 [[allow]]
