@@ -110,3 +110,65 @@ $(addprefix own-check-placed-,$(CHECKS_PLACED)): own-check-placed-%:
 
 own-checks-placed: $(addprefix own-check-placed-,$(CHECKS_PLACED))
 	$(call checks_summary,$(CHECKS_PLACED),$(CHECKS_PLACED_DIR))
+
+# BAD INPUTS
+# Each check runs once on an input that breaks its target, written from the layout by
+# scripts/bad_inputs.tcl and scripts/bad_inputs.py, and must fail there with the reason
+# given here. The floorplan case starts from the placed database, since the final one
+# fails its utilization item already.
+BAD_DIR ?= $(CHECKS_DIR)/bad
+CHECKS_BAD := floorplan vt_mix gated_flops bank_latency reset_x scan_shift power clock_skew
+bad_odb = $(CHECKS_ENV) CHECK_DB=$(1) BAD_CASE=$(2) BAD_DB=$(BAD_DIR)/bad_$(2).odb \
+  $(OPENROAD) -no_init -exit scripts/bad_inputs.tcl
+
+bad_floorplan = $(call bad_odb,$(FLOW_LEGAL_ODB),floorplan) && \
+  $(call checks_floorplan,$(BAD_DIR)/bad_floorplan.odb,$(BAD_DIR))
+bad_vt_mix = $(call bad_odb,$(FLOW_FINAL_ODB),vt) && $(call checks_vt_mix,$(BAD_DIR)/bad_vt.odb,$(BAD_DIR))
+bad_gated_flops = $(call bad_odb,$(FLOW_FINAL_ODB),gated) && \
+  $(call checks_gated_flops,$(BAD_DIR)/bad_gated.odb,$(BAD_DIR))
+bad_bank_latency = $(call bad_odb,$(FLOW_FINAL_ODB),bank) && \
+  $(call checks_bank_latency,$(BAD_DIR)/bad_bank.odb,$(BAD_DIR))
+bad_clock_skew = $(call bad_odb,$(FLOW_FINAL_ODB),skew) && \
+  $(CHECKS_ENV) CHECK_DB=$(BAD_DIR)/bad_skew.odb CHECK_SDC=$(CHECKS_SDC) CHECK_SPEF=$(CHECKS_SKEW_SPEF) \
+  $(OPENROAD) -no_init -exit scripts/check_clock_skew.tcl
+bad_scan_shift = python3 scripts/bad_inputs.py chains $(CHECKS_CHAINS) $(BAD_DIR)/chains.rpt && \
+  $(CHECKS_ENV) scripts/check_scan_shift.sh $(FLOW_FINAL_ODB) $(BAD_DIR)/chains.rpt $(BAD_DIR)/scan_shift
+bad_reset_x = python3 scripts/bad_inputs.py reset $(CHECKS_NETLIST) $(BAD_DIR)/reset.v && \
+  $(CHECKS_ENV) scripts/check_reset_x.sh $(BAD_DIR)/reset.v $(BAD_DIR)/reset_x
+# The idle activity is replaced by the workload's, from the own check's own run
+bad_power = test -s $(CHECKS_DIR)/power/load.saif && \
+  $(CHECKS_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SDC=$(CHECKS_SDC) CHECK_TOP=$(FLOW_TOP) \
+    CHECK_IDLE=$(CHECKS_DIR)/power/load.saif CHECK_LOAD=$(CHECKS_DIR)/power/load.saif CHECK_SPEF=$(CHECKS_SKEW_SPEF) \
+    $(STA) -no_init -exit scripts/check_power_ratio.tcl
+
+bad_reason_floorplan = pins face the core
+bad_reason_vt_mix = SLVT is
+bad_reason_gated_flops = behind a clock gate, below
+bad_reason_bank_latency = cycles, above
+bad_reason_clock_skew = capture skew
+bad_reason_scan_shift = chain 0
+bad_reason_reset_x = unknown after reset
+bad_reason_power = above 15%
+
+define bad_run
+	@mkdir -p $(BAD_DIR)
+	@rm -f $(BAD_DIR)/$(1).result
+	@echo "bad input: $(1)"
+	@( $(2) ) > $(BAD_DIR)/$(1).log 2>&1; status=$$?; log=$(BAD_DIR)/$(1).log; \
+	  reason=$$(grep -m1 "^CHECK FAIL" $$log); \
+	  if [ $$status -ne 0 ] && echo "$$reason" | grep -qF "$(bad_reason_$(1))"; then \
+	    echo "$(1) PASS failed on its bad input: $$reason"; \
+	  else \
+	    echo "$(1) FAIL did not fail on its bad input as expected (exit $$status, '$${reason:-no CHECK FAIL line}'), see $$log"; \
+	  fi > $(BAD_DIR)/$(1).result; \
+	  cat $(BAD_DIR)/$(1).result
+endef
+
+.PHONY: own-checks-bad $(addprefix own-check-bad-,$(CHECKS_BAD))
+$(addprefix own-check-bad-,$(CHECKS_BAD)): $(FLOW_FINAL_ODB) $(FLOW_LEGAL_ODB)
+own-check-bad-power: own-check-power
+$(addprefix own-check-bad-,$(CHECKS_BAD)): own-check-bad-%:
+	$(call bad_run,$*,$(bad_$*))
+
+own-checks-bad: $(addprefix own-check-bad-,$(CHECKS_BAD))
+	$(call checks_summary,$(CHECKS_BAD),$(BAD_DIR))
