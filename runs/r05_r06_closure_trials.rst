@@ -168,3 +168,24 @@ against full-load power on the netlist after the tree, without parasitics, read
 16.67% in both trials (1.933 against 11.594 mW). The change was dropped; the
 region gates stay where placement puts them, which is open against the
 specification (Clock gating).
+
+Own checks on bad inputs
+------------------------
+
+``make own-checks-bad`` on the r05 databases (floorplan from detailed placement,
+the rest from the final layout). Each check must fail, with the reason named in
+scripts/checks.mk::
+
+    floorplan PASS failed on its bad input: CHECK FAIL floorplan: 2 items failed, first: FAIL  g_bank\[0\].u_bank.u_sram.u_macro pins face the core (R0, pins on its west edge)
+    vt_mix PASS failed on its bad input: CHECK FAIL vt_mix: SLVT is 100.00% of 73353 cells, above 25%
+    gated_flops PASS failed on its bad input: CHECK FAIL gated_flops: 0.00% of 12421 flops behind a clock gate, below 90%
+    bank_latency PASS failed on its bad input: CHECK FAIL bank_latency: bank read to syndrome register takes 5 cycles, above 4
+    reset_x PASS failed on its bad input: CHECK FAIL reset_x: 57 output bits unknown after reset (RESET_X cycles 200 unknown_cycles 200 unknown_bits 57)
+    scan_shift PASS failed on its bad input: CHECK FAIL scan_shift: chain 0 (length 1543, arrival 1544, 38 mismatches)
+    power PASS failed on its bad input: CHECK FAIL power_ratio: idle standard-cell power is 100.00% of the workload's, above 15%
+    clock_skew PASS failed on its bad input: CHECK FAIL clock_skew: ss g_bank\[0\].u_bank.u_sram.u_macro capture skew 138.5 ps (1 at SS); ...
+
+The first floorplan case mirrored bank 0 about its origin, which also moved it
+off the core edge, so the first failed item was the edge, not the pins; the bad
+input now keeps the footprint. The power case proves only that the ratio can
+fail: the good input fails it too (15.33% above).
