@@ -98,6 +98,70 @@ requirement. A record below explains each run that decided something.
      - 0 (router)
      - 10,679
      - 73,353
+   * - r06a
+     - f674b92 (trial)
+     - 4
+     - clock tree
+     - +5.7
+     - 0
+     - +1.5
+     - not run
+     - not run
+     - 10,648
+     - 72,896
+   * - r06b
+     - trial
+     - 4
+     - clock tree
+     - +5.2
+     - 0
+     - -5.7
+     - not run
+     - not run
+     - 10,662
+     - 73,087
+   * - r06
+     - f674b92
+     - 4
+     - detailed placement
+     - +59.2
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 9,281
+     - 61,014
+   * - r06
+     - f674b92
+     - 4
+     - clock tree
+     - +5.9
+     - 0
+     - -56.7
+     - not run
+     - not run
+     - 10,775
+     - 74,642
+   * - r06
+     - f674b92
+     - 4
+     - global route
+     - +8.5
+     - 0
+     - +4.0
+     - 0
+     - not run
+     - 10,911
+     - 76,487
+
+r06a and r06b are trials of the r06 settings in a scratch build folder, before
+the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
+gates moved to the core's centre (runs/r05_r06_closure_trials.rst). r06 is the
+clean ``make signoff`` of commit f674b92 on an empty build folder. Its hold
+figure after the tree is before global route's repair: with the 15 ps margin,
+repair after the tree inserted 11,598 buffers and stopped short (RSZ-0064,
+-52.3 ps against the margin at SI pins); repair at global route then inserted
+1,841 more and left +4.0 ps.
 
 Cell areas include tap and end cap cells after placement and exclude the eight
 macros (5,617.9 um2). Placed cell counts exclude taps and end caps (3,553 in
@@ -109,3 +173,5 @@ Records
 - r01_r03_engine_count.rst: the engine count from the first synthesized counts.
 - r02_r04_placement.rst: the first placements of the full-size slice.
 - r05_first_pass.rst: the first pass through clock tree and routing.
+- r05_r06_closure_trials.rst: the rest of sign-off on r05, the ECO trials, own
+  checks on r05's final layout and on bad inputs, and the trials r06a and r06b.
