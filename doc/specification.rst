@@ -410,10 +410,13 @@ the eight take 5,617.9 um2. The core is therefore
 - width: 155.90 um, which gives the area, rounded to the placement grid,
 - aspect ratio: 196.02 / 155.90 = 1.257.
 
-The die adds 2.16 um on each side for the pins. Cell area then grows from the
-synthesized 8,433.5 um2 to 9,260 um2 with scan flops, taps and placement repair
-(48.7%) and to 10,626 um2 after the clock tree and hold repair (53.2%), as
-recorded in runs/.
+The die adds 2.16 um on each side for the pins. Since r06 the flow settings
+hold this outline as fixed numbers (155.85 x 196.00 um before rounding to the
+grids) instead of deriving it again. Cell area then grows from the synthesized
+8,433.5 um2 to 9,281 um2 with scan flops, taps, port buffers and placement
+repair (48.8%), to 10,775 um2 after the clock tree and hold repair (53.6%) and
+to 10,911 um2 after repair at global route (54.1%), as recorded in runs/ for
+r06.
 
 Power grid
 ~~~~~~~~~~
@@ -421,7 +424,9 @@ Power grid
 M1 and M2 rails, M5 and M6 straps over the whole core (M5 crosses the macros'
 M4 supply pins), M7 straps, and the slice's share of the chip's M8 and M9 grid
 at the chip's pitch. IR drop is judged from bump sites, one VDD and one VSS bump
-every 50 um, at most 3% per rail with 2.0 mW for each macro.
+every 50 um, at most 3% per rail. The requirements give 2.0 mW for each macro;
+the sign-off command takes the macro's power from its Liberty view instead
+(3.6 mW a bank in the workload, r05), so the judged drop is the higher one.
 
 Budgets
 ~~~~~~~
