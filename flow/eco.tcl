@@ -1,18 +1,21 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
-# ECO ON THE ROUTED DATABASE
+# ECO ON THE ROUTED DATABASE, REPAIR
 # Detailed routing lengthens wires past the global-route estimate, so a few hold and
 # slew misses can appear only on the extracted parasitics (r05: hold -5.1 ps at FF on
 # ten scan inputs, 55 pins over the slew limit at SS). They are repaired here on the
 # routed database. Cells that the repair neither adds nor resizes are locked while the
 # new ones are legalized, and only the nets of new and resized cells and of the cells
-# beside them are routed again. With no miss, the routed database passes on unchanged.
+# beside them lose their wires. With no miss, the routed database passes on unchanged.
 #
-# The router can stop on a pin of an untouched cell that lost its access point beside a
-# new one (DRT-1231). The nets of the cells abutting every new or resized cell are
-# therefore routed again too. Should the router still stop, the stage writes the routed
-# database unchanged, says so in eco.rpt and in the log, and the misses stay for
-# sign-off to report.
+# This session ends with the database before detailed routing (eco_pre.odb). The route
+# itself runs in sessions of its own (eco_route.tcl, called by eco_route.sh), since the
+# router can stop on a pin of an untouched cell that lost its access point beside a new
+# one (DRT-1231, twice on r05): the next session then also removes the wires of that
+# cell's nets and routes again. After the last attempt the routed database passes on
+# unchanged, and eco.rpt and the log say so.
+file delete -force $stage_dir/eco_pre.odb $stage_dir/eco_pins.txt $stage_dir/eco.rpt
 load_stage drt
 set ::clock_tree_built 1
 load_timing
@@ -22,30 +25,7 @@ foreach corner {ss ff} {
 
 set block [ord::get_db_block]
 
-proc timing_summary {label} {
-  global stage_dir
-  set report [open $stage_dir/eco.rpt a]
-  set slew_pins [sta::max_slew_violation_count]
-  set cap_pins [sta::max_capacitance_violation_count]
-  puts $report [format "%-7s setup %8.1f ps (SS)  hold %8.1f ps (FF)  slew misses %4d  capacitance misses %4d" $label \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-    $slew_pins $cap_pins]
-  close $report
-}
-file delete $stage_dir/eco.rpt
 timing_summary before
-
-proc pass_on {reason} {
-  global stage_dir build top
-  set report [open $stage_dir/eco.rpt a]
-  puts $report "ECO NOT APPLIED: $reason"
-  close $report
-  puts "ECO NOT APPLIED: $reason"
-  foreach {from to} [list $top.odb $top.odb $top.spef $top.spef drc.rpt drc.rpt route.rpt route.rpt drt.png eco.png] {
-    file copy -force $build/drt/$from $stage_dir/$to
-  }
-  exit
-}
 
 if {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
@@ -92,7 +72,7 @@ check_placement -verbose -report_file_name $stage_dir/placement.rpt
 global_connect
 
 # Wires of every net on a new, resized or moved cell, and on the cells that abut one in
-# its row, are removed and routed again.
+# its row or in the rows above and below, are removed and routed again.
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -103,10 +83,13 @@ set touched [dict create]
 foreach inst $changed {
   dict set touched [$inst getName] $inst
   set box [$inst getBBox]
-  foreach other [dict get $rows [$box yMin]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= [$box xMin] && [$other_box xMin] <= [$box xMax]} {
-      dict set touched [$other getName] $other
+  foreach y [list [expr {[$box yMin] - [$box dy]}] [$box yMin] [$box yMax]] {
+    if {![dict exists $rows $y]} continue
+    foreach other [dict get $rows $y] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] && [$other_box xMin] <= [$box xMax]} {
+        dict set touched [$other getName] $other
+      }
     }
   }
 }
@@ -129,47 +112,5 @@ puts $report "cells added or resized: [llength $changed]; with their neighbours:
 close $report
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-# DETAILED ROUTE
-set_thread_count $route_threads
-if {[catch {detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
-      -droute_end_iter $route_end_iteration -verbose 1} message]} {
-  pass_on "detailed route stopped: $message"
-}
-
-set drc [open $stage_dir/drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
-set report [open $stage_dir/route.rpt w]
-puts $report "router violations: $violations"
-close $report
-check_antennas -report_file $stage_dir/antenna.rpt
-
-# CHECKS AND OUTPUT
-# The database is written ahead of extraction, which drops the router's patches.
-check_placement -verbose -report_file_name $stage_dir/placement.rpt
-check_macros
-check_supplies
-save_stage
-save_picture eco
-
-# EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/$top.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/$top.spef
-}
-check_constrained
-timing_summary after
-
-# report_stage estimates every net from placement, which would replace the extracted
-# parasitics, so its estimate is held off while it runs.
-rename estimate_parasitics placement_parasitics
-proc estimate_parasitics {args} {}
-report_stage 20
-rename estimate_parasitics {}
-rename placement_parasitics estimate_parasitics
-
-if {$violations} {
-  puts "detailed route left $violations violations, see $stage_dir/drc.rpt"
-}
+# The database before detailed routing, with the guides of incremental global routing
+write_db $stage_dir/eco_pre.odb

@@ -102,7 +102,15 @@ FLOW_FINAL_ODB = $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 $(eval $(call flow_stage,cts,$(FLOW_LEGAL_ODB),$(FLOW_SDC)))
 $(eval $(call flow_stage,grt,$(FLOW_BUILD)/cts/$(FLOW_TOP).odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC)))
-$(eval $(call flow_stage,eco,$(FLOW_BUILD)/drt/$(FLOW_TOP).odb,$(FLOW_SDC)))
+# The ECO repairs in one session and routes in sessions of their own (eco_route.sh).
+FLOW_ECO = flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.sh
+
+$(FLOW_BUILD)/eco/inputs.sha256: flow/eco.tcl $(FLOW_ECO) $(FLOW_PHYSICAL) $(FLOW_SDC) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/drt/$(FLOW_TOP).odb
+	$(call flow_run,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+	@$(FLOW_ENV) FLOW_STAGE_DIR=$(FLOW_BUILD)/eco OPENROAD=$(OPENROAD) bash flow/eco_route.sh
 $(eval $(call flow_stage,fill,$(FLOW_BUILD)/eco/$(FLOW_TOP).odb,$(FLOW_SDC)))
 
 define flow_view
