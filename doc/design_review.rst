@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it.
-They worked concrete cases through it and reported only faults that they could
-show. A second round worked six more cases through the crossings, the frame
-schedule and the stop rules. Each finding below is fixed in the specification
-and has the test or run named in the last column. Bench runs are named as in
-the testbench description (tb/README.rst), and runs/ holds the physical runs.
+The design review read the plan against the requirements in three passes, one
+for ordinary operation, one for limits, errors and mode changes, and one for the
+budgets. Each pass worked concrete cases through the plan, and a second round
+worked six more cases through the crossings, the frame schedule and the stop
+rules. Each finding below is fixed in the specification, and the last column
+names the test or run that shows it. Bench runs are named as in the testbench
+description (tb/README.rst), and runs/ holds the physical runs.
 
 First round
 -----------
