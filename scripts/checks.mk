@@ -172,3 +172,17 @@ $(addprefix own-check-bad-,$(CHECKS_BAD)): own-check-bad-%:
 
 own-checks-bad: $(addprefix own-check-bad-,$(CHECKS_BAD))
 	$(call checks_summary,$(CHECKS_BAD),$(BAD_DIR))
+
+# CLOCK POWER BY BRANCH
+# A report for diagnosis, from the activity files of the last power check. It judges
+# nothing.
+.PHONY: report-idle-clock
+report-idle-clock:
+	@test -s $(CHECKS_DIR)/power/idle.saif && test -s $(CHECKS_DIR)/power/load.saif \
+	  || { echo "report-idle-clock: run own-check-power first"; exit 1; }
+	@spef=$$(ls $(FLOW_BUILD)/final/$(FLOW_TOP).tt.spef $(FLOW_BUILD)/final/$(FLOW_TOP).ss.spef 2>/dev/null | head -1); \
+	  $(CHECKS_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SDC=$(CHECKS_SDC) CHECK_TOP=$(FLOW_TOP) \
+	  CHECK_IDLE=$(CHECKS_DIR)/power/idle.saif CHECK_LOAD=$(CHECKS_DIR)/power/load.saif CHECK_SPEF=$$spef \
+	  $(STA) -no_init -exit scripts/report_idle_clock.tcl > $(CHECKS_DIR)/idle_clock.rpt 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/idle_clock.rpt; exit 1; }
+	@grep -A100 "^group " $(CHECKS_DIR)/idle_clock.rpt
