@@ -27,6 +27,8 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -dont_use_dummy_load -repair_clock_nets
 
+source [file join [file dirname [info script]] cts_gates.tcl]
+
 proc is_buffer {master} {
   global buffer_masters
   set name [$master getName]
@@ -238,6 +240,8 @@ proc clock_pins {cells {skip ""}} {
   }
   return $pins
 }
+
+source [file join [file dirname [info script]] cts_chains.tcl]
 
 # MACRO CLOCK BALANCE
 # The capture flops sit behind a local gate, one level deeper than the macro's leaf, so

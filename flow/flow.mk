@@ -99,7 +99,7 @@ ci-flow: $(FLOW_PLACED_ODB)
 FLOW_VIEW_CORNERS ?= ss ff
 FLOW_FINAL_ODB = $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 
-$(eval $(call flow_stage,cts,$(FLOW_LEGAL_ODB),$(FLOW_SDC)))
+$(eval $(call flow_stage,cts,$(FLOW_LEGAL_ODB),$(FLOW_SDC) flow/cts_gates.tcl flow/cts_chains.tcl))
 $(eval $(call flow_stage,grt,$(FLOW_BUILD)/cts/$(FLOW_TOP).odb,$(FLOW_SDC)))
 $(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC)))
 # The ECO repairs in one session and routes in sessions of their own (eco_route.sh).
