@@ -64,7 +64,7 @@ proc build_stages {id in_net last count locations} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $from
     [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[lindex $locations [expr {$index % [llength $locations]}]]
+    $buffer setLocation {*}[lindex $locations [expr {$index * [llength $locations] / $count}]]
     $buffer setPlacementStatus PLACED
     lappend names [$buffer getName]
     set from $net
@@ -86,8 +86,10 @@ proc remove_stages {names} {
 }
 
 # Targets first, then the chains in order of arrival, so that a chain is rebuilt only
-# after those ahead of it. Each is measured and given a stage more or less until its
-# last stage's output is within half a stage of the target.
+# after those ahead of it. Each is measured with its wires and given a stage more or
+# less until its last stage's output is within half a stage of the target. The new
+# stages stand in order on the old stages' places, since a stage put back at the head
+# of a long chain adds a wire of the chain's length (60 ps a stage in a first try).
 set targets {}
 foreach chain $chains {
   set target [arrival [get_pins [lindex $chain end]/Y] ss]
@@ -113,6 +115,7 @@ foreach item [lsort -real -index 0 $targets] {
   }
   set count [expr {round(([llength $chain] - 1) * $clock_delay_stage_ratio)}]
   set names [build_stages $id $in_net $last $count $locations]
+  estimate_parasitics -placement
   set time [arrival [get_pins [$last getName]/Y] ss]
   set tried [dict create $count $time]
   while 1 {
@@ -128,6 +131,7 @@ foreach item [lsort -real -index 0 $targets] {
     remove_stages $names
     set count $next
     set names [build_stages $id $in_net $last $count $locations]
+    estimate_parasitics -placement
     set time [arrival [get_pins [$last getName]/Y] ss]
     dict set tried $count $time
   }
