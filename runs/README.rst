@@ -121,7 +121,7 @@ requirement. A record below explains each run that decided something.
      - 10,662
      - 73,087
    * - r06
-     - f674b92
+     - dc7982d
      - 4
      - detailed placement
      - +59.2
@@ -132,7 +132,7 @@ requirement. A record below explains each run that decided something.
      - 9,281
      - 61,014
    * - r06
-     - f674b92
+     - dc7982d
      - 4
      - clock tree
      - +5.9
@@ -143,7 +143,7 @@ requirement. A record below explains each run that decided something.
      - 10,775
      - 74,642
    * - r06
-     - f674b92
+     - dc7982d
      - 4
      - global route
      - +8.5
@@ -153,15 +153,45 @@ requirement. A record below explains each run that decided something.
      - not run
      - 10,911
      - 76,487
+   * - r07
+     - 7fef55f
+     - 4
+     - clock tree
+     - -10.0
+     - -10.0
+     - -84.0
+     - not run
+     - not run
+     - 10,748
+     - 74,724
+   * - r07
+     - 7fef55f
+     - 4
+     - global route
+     - +11.7
+     - 0
+     - +4.6
+     - 0
+     - not run
+     - 10,855
+     - 76,176
 
 r06a and r06b are trials of the r06 settings in a scratch build folder, before
 the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
 gates moved to the core's centre (runs/r05_r06_closure_trials.rst). r06 is the
-clean ``make signoff`` of commit f674b92 on an empty build folder. Its hold
+clean ``make signoff`` of commit dc7982d (the flow of f674b92) on an empty build
+folder. It was stopped as the ECO stage began and resumed there with commit
+6780e8a, whose ECO routes in sessions of its own; no stage before it changed. Its hold
 figure after the tree is before global route's repair: with the 15 ps margin,
 repair after the tree inserted 11,598 buffers and stopped short (RSZ-0064,
 -52.3 ps against the margin at SI pins); repair at global route then inserted
 1,841 more and left +4.0 ps.
+
+r07 is ``make grt`` of commit 7fef55f, with the region gates moved above their
+delay chains and the chains rebuilt from BUFx2, in a build folder that holds
+r06's stages through detailed placement, whose inputs are unchanged. Its setup
+miss after the tree is one clock gate's enable from the reset synchronizer
+(-10.0 ps), repaired at global route (runs/r06_r07_clock_power.rst).
 
 Cell areas include tap and end cap cells after placement and exclude the eight
 macros (5,617.9 um2). Placed cell counts exclude taps and end caps (3,553 in
@@ -175,3 +205,5 @@ Records
 - r05_first_pass.rst: the first pass through clock tree and routing.
 - r05_r06_closure_trials.rst: the rest of sign-off on r05, the ECO trials, own
   checks on r05's final layout and on bad inputs, and the trials r06a and r06b.
+- r06_r07_clock_power.rst: idle power by branch of the tree, the delay-chain
+  trials and r07.
