@@ -83,7 +83,7 @@ set touched [dict create]
 foreach inst $changed {
   dict set touched [$inst getName] $inst
   set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - [$box dy]}] [$box yMin] [$box yMax]] {
+  foreach y [list [expr {[$box yMin] - [$box getDY]}] [$box yMin] [$box yMax]] {
     if {![dict exists $rows $y]} continue
     foreach other [dict get $rows $y] {
       set other_box [$other getBBox]

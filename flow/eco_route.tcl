@@ -39,7 +39,7 @@ if {[file exists $stage_dir/eco_pins.txt]} {
       continue
     }
     set box [$inst getBBox]
-    foreach y [list [expr {[$box yMin] - [$box dy]}] [$box yMin] [$box yMax]] {
+    foreach y [list [expr {[$box yMin] - [$box getDY]}] [$box yMin] [$box yMax]] {
       if {![dict exists $rows $y]} continue
       foreach other [dict get $rows $y] {
         set other_box [$other getBBox]
