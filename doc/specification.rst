@@ -356,6 +356,14 @@ by ``scan_en``. Each domain's synchronized reset forces every gate enable on,
 so that a register behind a closed gate still takes its synchronous reset. The
 SRAM clock pins and the bank capture flops hang on the same bank gate.
 
+The tree builder balances each gated branch against the free-running flops with
+chains of its own tree buffer (BUFx16f) ahead of the gate, which toggle while
+the gate is closed. The flow therefore moves each region gate onto the tree net
+above its chain, puts the delay behind the gate, and rebuilds every delay chain
+from BUFx2 to the same arrival at SS (flow/cts_gates.tcl, flow/cts_chains.tcl).
+The region gates' clock pins then sit three tree buffers below the port, at
+162 to 197 ps at SS (r07).
+
 The engine gates close as soon as a frame's decoding stops. The bank gates
 open only for an access and its capture. The free-running flops are the bank
 wheel, the frame timelines, the input valid and start-of-frame capture, the
