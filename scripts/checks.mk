@@ -186,3 +186,14 @@ report-idle-clock:
 	  $(STA) -no_init -exit scripts/report_idle_clock.tcl > $(CHECKS_DIR)/idle_clock.rpt 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/idle_clock.rpt; exit 1; }
 	@grep -A100 "^group " $(CHECKS_DIR)/idle_clock.rpt
+
+# HOLD BUFFERS BY SINK
+# A report for diagnosis on the database of stage REPORT_STAGE. It judges nothing.
+REPORT_STAGE ?= final
+.PHONY: report-hold-buffers
+report-hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(FLOW_BUILD)/$(REPORT_STAGE)/$(FLOW_TOP).odb $(OPENROAD) -no_init -exit \
+	  scripts/report_hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers_$(REPORT_STAGE).rpt 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/hold_buffers_$(REPORT_STAGE).rpt; exit 1; }
+	@grep -A20 "^hold cells" $(CHECKS_DIR)/hold_buffers_$(REPORT_STAGE).rpt
