@@ -374,14 +374,17 @@ Scan
 
 Full scan with ``SDFH`` flops, swapped in after synthesis and stitched by
 location, one clock domain per chain. Chains 0 to 7 hold the ``clk`` domain and
-chain 8 the ``pclk`` domain. No chain ends on the first stage of a
-synchronizer. The reset synchronizer flops have an asynchronous reset and are
-left out of the chains.
+chain 8 the ``pclk`` domain. The flops behind one clock gate follow each other
+in a chain, and the gates' groups are taken in the snake order of their
+centres. A shift hop between two gates' branches sees their skew, so a chain
+ordered by location alone needed a hold buffer on nearly every hop. No chain
+ends on the first stage of a synchronizer. The reset synchronizer flops have an
+asynchronous reset and are left out of the chains.
 
 There are nine chains. Chains 0 to 7 hold 1,544 or 1,545 flops each (two of
 1,544, six of 1,545: 12,358 flops) and chain 8 holds 59, so that 12,417 of the
 12,421 flops are on a chain; the four left out are the reset synchronizers'.
-The lengths are those of run r06, from the flow's chain report; shift at 10 ns
+The lengths are those of runs r06 and r09, from the flow's chain report; shift at 10 ns
 takes 15.5 us a load.
 
 Physical plan

@@ -109,18 +109,58 @@ foreach inst [$block getInsts] {
 # SNAKE ORDER
 # Flops are taken in bands of rows, west to east and back, and each domain's snake is cut
 # into its chains of equal length.
-proc snake {flops} {
+proc snake_key {x y} {
   global scan_band dbu
+  set band [expr {int($y / ($scan_band * $dbu))}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+proc snake {flops} {
   set keyed {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
-    set band [expr {int($y / ($scan_band * $dbu))}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $flop]
+    lappend keyed [list {*}[snake_key $x $y] $flop]
   }
   set order {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+# A shift hop between two clock gates' branches sees their skew, which took a hold
+# buffer on nearly every hop of a plain snake (r07: 10,812 of 13,107). The flops of one
+# gate, or of one free-running clock net, therefore follow each other in the chain, and
+# the groups are taken in the snake order of their centres.
+proc gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return [$net getName]
+}
+
+proc grouped_snake {flops} {
+  set members [dict create]
+  foreach flop $flops {
+    dict lappend members [gate_of $flop] $flop
+  }
+  set keyed {}
+  dict for {gate group} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    lappend keyed [list {*}[snake_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $gate]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[snake [dict get $members [lindex $item 2]]]
   }
   return $order
 }
@@ -164,7 +204,7 @@ proc prune {net} {
 set chain_report [open $stage_dir/chains.rpt w]
 set chain 0
 dict for {domain count} $scan_chains {
-  set order [snake [dict get $flops_of $domain]]
+  set order [grouped_snake [dict get $flops_of $domain]]
   set total [llength $order]
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $total / $count}]

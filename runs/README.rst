@@ -153,6 +153,17 @@ requirement. A record below explains each run that decided something.
      - not run
      - 10,911
      - 76,487
+   * - r06
+     - dc7982d
+     - 4
+     - detailed route
+     - +21.2
+     - 0
+     - -16.6
+     - 0
+     - 0 (router)
+     - 10,911
+     - 76,487
    * - r07
      - 7fef55f
      - 4
@@ -175,6 +186,28 @@ requirement. A record below explains each run that decided something.
      - not run
      - 10,855
      - 76,176
+   * - r09
+     - trial
+     - 4
+     - clock tree
+     - -10.8
+     - -10.8
+     - +9.7
+     - not run
+     - not run
+     - 10,224
+     - 67,530
+   * - r09
+     - trial
+     - 4
+     - global route
+     - +14.8
+     - 0
+     - +5.5
+     - 0
+     - not run
+     - 10,225
+     - 67,540
 
 r06a and r06b are trials of the r06 settings in a scratch build folder, before
 the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
@@ -193,6 +226,12 @@ r06's stages through detailed placement, whose inputs are unchanged. Its setup
 miss after the tree is one clock gate's enable from the reset synchronizer
 (-10.0 ps), repaired at global route (runs/r06_r07_clock_power.rst).
 
+r09 is ``make grt FLOW_THREADS=4`` of the scan order that keeps each clock
+gate's flops together in the chains, in a scratch build folder that holds r07's
+stages through scan insertion. It carries 4,469 hold buffers after global route
+against r07's 13,107 (runs/r07_r09_scan_order.rst). The flow holds the change
+from the commit that records r09. r09 has not been routed in detail.
+
 Cell areas include tap and end cap cells after placement and exclude the eight
 macros (5,617.9 um2). Placed cell counts exclude taps and end caps (3,553 in
 r02, 2,972 in r04).
@@ -207,3 +246,5 @@ Records
   checks on r05's final layout and on bad inputs, and the trials r06a and r06b.
 - r06_r07_clock_power.rst: idle power by branch of the tree, the delay-chain
   trials and r07.
+- r07_r09_scan_order.rst: hold buffers by the pins that they delay, and the
+  scan order by clock gate (r09).
