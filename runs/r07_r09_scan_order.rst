@@ -94,4 +94,7 @@ Not yet done
   this session (r08) uses the r07 flow.
 - Utilization after global route is 51.8%, still 0.8 points above the own
   floorplan check's 46% +/- 5 points.
-- The logic inputs (1,165 pins, 2,300 buffers) were not traced further.
+- Of the 1,165 logic inputs in r09, a scratch walk of up to six cells forward
+  (not kept in the repository) found 592
+  ahead of an SRAM input (the macros' 50 ps hold) and 555 ahead of a flop's D
+  pin. Those paths were not read further.
