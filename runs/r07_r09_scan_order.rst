@@ -95,6 +95,6 @@ Not yet done
 - Utilization after global route is 51.8%, still 0.8 points above the own
   floorplan check's 46% +/- 5 points.
 - Of the 1,165 logic inputs in r09, a scratch walk of up to six cells forward
-  (not kept in the repository) found 592
-  ahead of an SRAM input (the macros' 50 ps hold) and 555 ahead of a flop's D
-  pin. Those paths were not read further.
+  (not kept in the repository) found 592 ahead of an SRAM input (the macros'
+  50 ps hold) and 555 ahead of a flop's D pin. Those paths were not read
+  further.
