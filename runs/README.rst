@@ -186,6 +186,28 @@ requirement. A record below explains each run that decided something.
      - not run
      - 10,855
      - 76,176
+   * - r08
+     - 5e974c5
+     - 4
+     - detailed route
+     - +20.9
+     - 0
+     - -2.3
+     - 0
+     - 0 (router)
+     - 10,855
+     - 76,176
+   * - r08
+     - 5e974c5
+     - 4
+     - final, sign-off
+     - +20.9
+     - 0
+     - -4.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 10,769 (sign-off)
+     - 76,176
    * - r09
      - trial
      - 4
@@ -226,6 +248,14 @@ r06's stages through detailed placement, whose inputs are unchanged. Its setup
 miss after the tree is one clock gate's enable from the reset synchronizer
 (-10.0 ps), repaired at global route (runs/r06_r07_clock_power.rst).
 
+r08 is ``make signoff`` of commit 5e974c5 (the r07 flow) in a fresh clone, in a
+build folder that holds r07's stages through global route, whose inputs are
+unchanged. It is the first whole sign-off run. Its ECO route was stopped by
+hand because it ran at the pace of a full route, so the ECO was not applied
+and the routed database went on to fill and the final layout
+(runs/r08_signoff.rst). The sign-off command fails on hold at FF only (-4.3 ps,
+26 endpoints).
+
 r09 is ``make grt FLOW_THREADS=4`` of the scan order that keeps each clock
 gate's flops together in the chains, in a scratch build folder that holds r07's
 stages through scan insertion. It carries 4,469 hold buffers after global route
@@ -233,7 +263,9 @@ against r07's 13,107 (runs/r07_r09_scan_order.rst). The flow holds the change
 from the commit that records r09. r09 has not been routed in detail.
 
 Cell areas include tap and end cap cells after placement and exclude the eight
-macros (5,617.9 um2). Placed cell counts exclude taps and end caps (3,553 in
+macros (5,617.9 um2). The sign-off command's cell area of r08 is 86.7 um2 below
+the flow's figure for the same cells, about the area of the taps and end caps,
+and has no fillers in it. Placed cell counts exclude taps and end caps (3,553 in
 r02, 2,972 in r04).
 
 Records
@@ -246,5 +278,7 @@ Records
   checks on r05's final layout and on bad inputs, and the trials r06a and r06b.
 - r06_r07_clock_power.rst: idle power by branch of the tree, the delay-chain
   trials and r07.
+- r08_signoff.rst: detailed route, the stopped ECO, the whole sign-off run and
+  the own checks on r08.
 - r07_r09_scan_order.rst: hold buffers by the pins that they delay, and the
   scan order by clock gate (r09).
