@@ -156,8 +156,16 @@ Each own check then ran on an input that breaks its target
     reset_x PASS failed on its bad input: CHECK FAIL reset_x: 57 output bits unknown after reset (RESET_X cycles 200 unknown_cycles 200 unknown_bits 57)
     scan_shift PASS failed on its bad input: CHECK FAIL scan_shift: chain 0 (length 1543, arrival 1544, 38 mismatches)
 
-The power and clock skew checks on their bad inputs had not finished when this
-was written.
+    power PASS failed on its bad input: CHECK FAIL power_ratio: idle standard-cell power is 100.00% of the workload's, above 15%
+    clock_skew PASS failed on its bad input: CHECK FAIL clock_skew: ss g_bank\[0\].u_bank.u_sram.u_macro capture skew 138.4 ps (1 at SS); ...
+
+Every own check failed on its bad input, as it must. The power check ran twice
+in ``make signoff``, since its bad input needs its activity files, and gave
+11.72% both times. ``make signoff`` ended with exit status 1, from the sign-off
+command's FAIL and the floorplan check.
+
+The pending row for the hold miss was written after the run, so the command's
+verdict was FAIL and not OPEN.
 
 Not done
 --------
