@@ -236,7 +236,9 @@ the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
 gates moved to the core's centre (runs/r05_r06_closure_trials.rst). r06 is the
 clean ``make signoff`` of commit dc7982d (the flow of f674b92) on an empty build
 folder. It was stopped as the ECO stage began and resumed there with commit
-6780e8a, whose ECO routes in sessions of its own; no stage before it changed. Its hold
+6780e8a, whose ECO routes in sessions of its own; no stage before it changed.
+The resumed ECO route ended unfinished with the working session, so r06 has no
+final layout. Its hold
 figure after the tree is before global route's repair: with the 15 ps margin,
 repair after the tree inserted 11,598 buffers and stopped short (RSZ-0064,
 -52.3 ps against the margin at SI pins); repair at global route then inserted
