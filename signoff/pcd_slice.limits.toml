@@ -86,3 +86,8 @@ max = 2048
 [[goal]]
 figure = "bench_latency_cycles"          # FIGURE latency_cycles, first bit in to first bit out
 max = 4102
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                  # core 155.90 x 196.02 um at 46% utilization, 2.16 um to the die edge
+max = 32100
