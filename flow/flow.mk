@@ -81,14 +81,14 @@ dpl place: $(FLOW_LEGAL_ODB)
 
 # The floorplan and scan targets, held on the placed database
 check-floorplan: $(FLOW_PLACED_ODB)
-	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES) CHECK_DB=$< \
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES) CHECK_SYNTH_STAT=$(FLOW_BUILD)/synth/stat.rpt CHECK_DB=$< \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/gpl/check_floorplan.rpt 2>&1; \
 	  status=$$?; cat $(FLOW_BUILD)/gpl/check_floorplan.rpt; exit $$status
 
 # Synthesis through global placement. The stages themselves fail on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply.
 ci-flow: $(FLOW_PLACED_ODB)
-	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES) CHECK_DB=$< \
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES) CHECK_SYNTH_STAT=$(FLOW_BUILD)/synth/stat.rpt CHECK_DB=$< \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/gpl/check_floorplan.rpt 2>&1 \
 	  || { cat $(FLOW_BUILD)/gpl/check_floorplan.rpt; exit 1; }
 	@grep -E "^(FAIL|FLOORPLAN)" $(FLOW_BUILD)/gpl/check_floorplan.rpt
@@ -100,10 +100,10 @@ FLOW_VIEW_CORNERS ?= ss ff
 FLOW_FINAL_ODB = $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 
 $(eval $(call flow_stage,cts,$(FLOW_LEGAL_ODB),$(FLOW_SDC) flow/cts_gates.tcl flow/cts_chains.tcl))
-$(eval $(call flow_stage,grt,$(FLOW_BUILD)/cts/$(FLOW_TOP).odb,$(FLOW_SDC)))
-$(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,grt,$(FLOW_BUILD)/cts/$(FLOW_TOP).odb,$(FLOW_SDC) flow/settings_route.tcl))
+$(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC) flow/settings_route.tcl))
 # The ECO repairs in one session and routes in sessions of their own (eco_route.sh).
-FLOW_ECO = flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.sh
+FLOW_ECO = flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.sh flow/settings_route.tcl
 
 $(FLOW_BUILD)/eco/inputs.sha256: flow/eco.tcl $(FLOW_ECO) $(FLOW_PHYSICAL) $(FLOW_SDC) FORCE
 	$(flow_stamp)

@@ -45,6 +45,8 @@ set target_aspect 1.21                ;# height over width, from the outline est
 set aspect_range {1.0 1.3}
 set die_margin 2.16                   ;# core to die edge, eight rows
 set fixed_core {155.85 196.00}        ;# um, the estimate at RTL freeze (specification, Outline)
+set outline_tolerance 0.005           ;# rounding of the outline to the row and placement grids
+set utilization_growth_budget 0.062   ;# cells added by the flow (specification, Outline)
 set macro_halo 2.0
 set bank_gap 20.0
 set bank_strip 12.0
@@ -125,21 +127,10 @@ set max_fanout 64
 set port_buffer BUFx4f_ASAP7_75t_L
 set clock_ports {clk pclk}
 
-# GLOBAL ROUTE
-# Lower layers are derated harder, to leave room for pin access on M2 and M3.
-set route_adjustments {M2 0.45 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set congestion_iterations 100
-set antenna_iterations 5
-
-# DETAILED ROUTE
-set route_end_iteration 64
-set route_threads 8
-
-# ECO ON THE ROUTED DATABASE
-# Hold and slew repair on the extracted parasitics of detailed routing, with only the
-# new and resized cells moved and only their nets routed again.
-set eco_hold_margin 5
-set eco_slew_margin 5
+# ROUTING AND ECO
+# In a file of their own, which only the stages from global route on take as an input,
+# so that a change to them reruns routing and not placement or the tree.
+source [file join [file dirname [info script]] settings_route.tcl]
 
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
