@@ -364,6 +364,22 @@ from BUFx2 to the same arrival at SS (flow/cts_gates.tcl, flow/cts_chains.tcl).
 The region gates' clock pins then sit three tree buffers below the port, at
 162 to 197 ps at SS (r07).
 
+The insertion delay to the registers is about 430 ps at SS (431.3 ps in r08),
+nearly half the period. The deepest branch sets it. From the port, three tree
+buffers cross the die to a region gate, two or three levels spread the gated
+clock over the region (an engine with its port holds about 2,400 flops), and a
+local gate with two more levels reaches clusters of at most 20 flops. That is
+about eleven cells of 30 to 40 ps each at SS. The delay chains add nothing to
+this branch. They only bring the shallower ones (the free-running flops, the
+macros and the gates with few flops) to the same arrival. Without them the
+skew between those branches would appear on every path that crosses them and
+would be repaired with hold buffers. A shorter tree would need shallower gated
+branches, for example a copy of each local gate for every leaf cluster, so that
+the local gate itself drives its cluster. We have not tried that structure.
+The 5% derate applies to the unshared part of each launch and capture path,
+which for paths between regions is most of the tree, so each such path pays
+about 35 ps of setup at SS and 15 to 20 ps of hold at FF for the depth.
+
 The engine gates close as soon as a frame's decoding stops. The bank gates
 open only for an access and its capture. The free-running flops are the bank
 wheel, the frame timelines, the input valid and start-of-frame capture, the
@@ -423,11 +439,40 @@ the eight take 5,617.9 um2. The core is therefore
 
 The die adds 2.16 um on each side for the pins. Since r06 the flow settings
 hold this outline as fixed numbers (155.85 x 196.00 um before rounding to the
-grids) instead of deriving it again. Cell area then grows from the synthesized
-8,433.5 um2 to 9,281 um2 with scan flops, taps, port buffers and placement
-repair (48.8%), to 10,775 um2 after the clock tree and hold repair (53.6%) and
-to 10,911 um2 after repair at global route (54.1%), as recorded in runs/ for
-r06.
+grids) instead of deriving it again.
+
+The flow then adds cells to the frozen netlist, so the layout's utilization is
+higher than the outline's. We budget that growth by class, from the frozen
+netlist's counts, the clock tree as the builder lays it, and the hold repair
+that the timing budgets below call for. The own floorplan check reports the
+outline's utilization and the growth by class, and fails above the budget.
+
+==========================  ==========  ======  ================================================
+class                       um2         points  basis
+==========================  ==========  ======  ================================================
+scan flops                  +905.2      +2.96   12,417 flops, SDFHx1 (0.3645 um2) for DFFHQNx1
+                                                (0.2916 um2)
+taps and end caps           +86.7       +0.28   2,972 TAPCELL (0.0292 um2), one every 25 um a row
+port buffers                +19.6       +0.06   168 BUFx4f (0.1166 um2), one a signal port
+clock tree                  +616.2      +2.02   1,880 BUFx16f (0.3208 um2), 1,437 of them
+                                                leaf buffers with 8.6 flops each, 16 BUFx4f
+                                                and 155 BUFx2 in the delay chains
+hold buffers                +388        +1.27   4,469 BUFx2 (0.0729 um2) at a 5 ps margin at global
+                                                route (r09), and two more for each of the 422
+                                                endpoints between 5 and 15 ps there, which the
+                                                15 ps margin adds
+electrical repair           +188.2      +0.62   fanout bound 64 and the slew and capacitance
+                                                margins, r09
+synthesis buffers           -351.1      -1.15   4,816 BUFx2 of the netlist, removed before
+                                                placement
+ECO on the routed layout    +30         +0.10   about 400 BUFx2 at most
+total                       +1,883      +6.16
+==========================  ==========  ======  ================================================
+
+The budget is therefore 6.2 points, which puts the final layout at up to
+52.2%. The classes' figures come from the frozen netlist and from r09's
+database after global route, whose tree and electrical repair are those of the
+current flow.
 
 Power grid
 ~~~~~~~~~~
@@ -439,6 +484,16 @@ every 50 um, at most 3% per rail. The requirements give 2.0 mW for each macro;
 the sign-off command takes the macro's power from its Liberty view instead
 (3.6 mW a bank in the workload, r05), so the judged drop is the higher one.
 
+The worst drop sits at the supply pins of the east banks, B4 to B7 (r08: 2.95%
+on VSS and 2.75% on VDD at B4, against 0.95 to 1.08% on VSS at the west
+banks). The bump columns stand at x = 17.86, 67.86 and 117.86 um (VDD) and
+14.66, 64.66 and 114.66 um (VSS), so the west banks lie within 20 um of a
+column and the east banks 24 to 43 um from the last one, and they are the
+largest loads. The standard cells near the east edge read up to 2.82% on VSS.
+If a later netlist takes the rest of the margin, the remedy is at that edge:
+the chip straps' offset can move the bump columns about 12 um east, which puts
+both columns of banks within 30 um of a column.
+
 Budgets
 ~~~~~~~
 
@@ -448,3 +503,26 @@ setup and the derates on unshared clock paths. The macro gives 218 ps
 clock-to-data at its only (typical) view, 240 ps with a 10% derate, so its data
 is captured next to the macro. Hold is checked at FF with 8 ps uncertainty. The
 macro inputs need 50 ps of hold.
+
+Hold is repaired twice before routing, after the tree with a 15 ps margin on
+placement parasitics and at global route with a 15 ps margin on global-route
+parasitics. The second margin covers what an endpoint loses from global route
+to the extracted layout. We measured that loss in r08 for every endpoint with
+less than 20 ps of hold slack at either stage, by class:
+
+===========================  =========  ======  ======  ======  ======
+endpoints                    count      median  p90     p99     worst
+===========================  =========  ======  ======  ======  ======
+from input ports             47         4.0     6.9     12.1    12.1
+scan inputs (SI)             10,099     0.5     2.7     5.5     12.2
+data inputs (D)              754        -0.8    4.5     8.9     11.4
+macro inputs                 523        3.9     5.9     13.2    17.9
+===========================  =========  ======  ======  ======  ======
+
+Figures are in ps, from the flow's own extraction. Sign-off's extraction read
+the worst endpoint a further 2.0 ps lower (-4.3 ps against -2.3 ps). A 15 ps
+margin therefore covers every class up to its 99th percentile with the 2 ps of
+sign-off extraction. The tail of the macro inputs, a few endpoints, is left to
+the ECO on the routed layout, which repairs hold with a 5 ps margin on the
+extracted parasitics. The margin at global route was 5 ps up to r09, which left
+-4.3 ps at sign-off on 26 endpoints in r08.

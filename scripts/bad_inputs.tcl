@@ -7,6 +7,7 @@
 #   bank       two more register stages behind bank 0's read data
 #   floorplan  bank 0 mirrored, so that its pins face the die edge
 #   skew       six buffers in front of bank 0's clock pin
+#   growth     unconnected buffers of 3% of the core area, past the growth budget
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 
@@ -119,6 +120,15 @@ switch $case {
       beside $buffer $macro [expr {2000 + 500 * $index}]
     }
     puts "bad skew: six buffers in front of [$macro getName]/$macro_clock_pin"
+  }
+  growth {
+    set master [$db findMaster BUFx16f_ASAP7_75t_L]
+    set core [$block getCoreArea]
+    set count [expr {int(ceil(0.03 * [$core dx] * [$core dy] / double([$master getWidth] * [$master getHeight])))}]
+    for {set index 0} {$index < $count} {incr index} {
+      odb::dbInst_create $block $master bad_growth_$index
+    }
+    puts "bad growth: $count unplaced [$master getName] added"
   }
   default {
     error "unknown BAD_CASE $case"

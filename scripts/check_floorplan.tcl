@@ -1,11 +1,6 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 
-# Placed utilization may sit this far from the target. The outline is sized from the
-# synthesized area, and the scan swap then adds 0.073 um2 a flop (a quarter of a
-# DFFHQNx1), 2.8 points at 13,000 flops, taps add 0.3 and placement repair one or two.
-set utilization_tolerance 0.05
-
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -46,23 +41,79 @@ lassign $aspect_range aspect_min aspect_max
 verdict [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
   [format "aspect %.3f (core %.2f x %.2f um) within %s" $aspect $core_width $core_height $aspect_range]
 
+# UTILIZATION
+# The outline's utilization counts the frozen netlist, from its synthesis statistics,
+# over the core. The layout's own utilization then grows by the cells that the flow
+# adds, which is held to the growth budget (specification, Outline).
+set stat_file $::env(CHECK_SYNTH_STAT)
+set synth_area 0.0
+set synth_cells 0
+set file [open $stat_file]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s+([0-9]+)\s+\S+\s+(\S+)$} $line -> count name]} continue
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} continue
+  set synth_area [expr {$synth_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr synth_cells $count
+}
+close $file
+set core_area [expr {$core_width * $core_height}]
+set outline_utilization [expr {$synth_area / $core_area}]
+verdict [expr {$synth_cells > 0 && abs($outline_utilization - $target_utilization) <= $outline_tolerance}] \
+  [format "outline utilization %.1f%% (frozen netlist, %d cells) within %.0f%% +/- %.1f points" \
+    [expr {100 * $outline_utilization}] $synth_cells [expr {100 * $target_utilization}] [expr {100 * $outline_tolerance}]]
+
+set scan_twins [dict create]
+foreach {plain scan} $scan_swap {
+  dict set scan_twins $scan $plain
+}
+set growth_classes {
+  taps {^TAP_}
+  ports {^(input|output)[0-9]+$}
+  tree {^(clkbuf|clkchain|clkdelay|delaybuf)}
+  hold {^hold[0-9]+$}
+  repair {^(place|rebuffer|split|wire|gain|clone|max_)[0-9]*}
+}
+set classes {scan 0.0 taps 0.0 ports 0.0 tree 0.0 hold 0.0 repair 0.0}
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
+  set master_name [$master getName]
   # Filler cells only close the rows and are no part of the utilization
   if {[$master getType] eq "CORE_SPACER"} {
     continue
   }
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {$area + $size}]
   if {[$master isBlock]} {
     lappend macros $inst
+    continue
+  }
+  if {[dict exists $scan_twins $master_name]} {
+    set twin [[ord::get_db] findMaster [dict get $scan_twins $master_name]]
+    dict set classes scan [expr {[dict get $classes scan] + $size - [um [$twin getWidth]] * [um [$twin getHeight]]}]
+  }
+  foreach {class pattern} $growth_classes {
+    if {[regexp $pattern $name] || ($class eq "taps" && $master_name eq $tap_cell)} {
+      dict set classes $class [expr {[dict get $classes $class] + $size}]
+      break
+    }
   }
 }
-set utilization [expr {$area / ($core_width * $core_height)}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "utilization %.1f%% within %.0f%% +/- %.0f points" [expr {100 * $utilization}] \
-    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+set utilization [expr {$area / $core_area}]
+set growth [expr {$utilization - $outline_utilization}]
+verdict [expr {$growth <= $utilization_growth_budget}] \
+  [format "utilization %.1f%% on this layout, growth %.2f points within the budget of %.2f points" \
+    [expr {100 * $utilization}] [expr {100 * $growth}] [expr {100 * $utilization_growth_budget}]]
+set listed 0.0
+dict for {class value} $classes {
+  puts [format "      growth by %-7s %7.1f um2 %6.2f points" $class $value [expr {100 * $value / $core_area}]]
+  set listed [expr {$listed + $value}]
+}
+puts [format "      growth, rest     %7.1f um2 %6.2f points (sizing, and synthesis buffers removed)" \
+  [expr {$area - $synth_area - $listed}] [expr {100 * ($area - $synth_area - $listed) / $core_area}]]
 
 # MACROS
 # The pins of a bank are found from its placed pin shapes, so the check holds for any

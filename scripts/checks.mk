@@ -10,7 +10,7 @@ STA ?= sta
 
 CHECKS_FINAL := floorplan vt_mix gated_flops bank_latency reset_x scan_shift power clock_skew
 CHECKS_PLACED := floorplan vt_mix gated_flops bank_latency scan_shift
-CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES)
+CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES) CHECK_SYNTH_STAT=$(FLOW_BUILD)/synth/stat.rpt
 
 # RUNNER
 # Runs check $(1) in folder $(2) with the command $(3), shows its FIGURE and CHECK lines
@@ -52,7 +52,7 @@ checks_floorplan = $(CHECKS_ENV) CHECK_DB=$(1) $(OPENROAD) -no_init -exit script
     > $(2)/floorplan.rpt 2>&1; \
   status=$$?; \
   cat $(2)/floorplan.rpt; \
-  sed -n -E 's/^(PASS|FAIL) +aspect ([0-9.]+) .*/FIGURE core_aspect \2/p; s/^(PASS|FAIL) +utilization ([0-9.]+)% .*/FIGURE utilization_pct \2/p' \
+  sed -n -E 's/^(PASS|FAIL) +aspect ([0-9.]+) .*/FIGURE core_aspect \2/p; s/^(PASS|FAIL) +outline utilization ([0-9.]+)% .*/FIGURE outline_utilization_pct \2/p; s/^(PASS|FAIL) +utilization ([0-9.]+)% on this layout, growth ([0-9.-]+) points .*/FIGURE utilization_pct \2\nFIGURE growth_points \3/p' \
     $(2)/floorplan.rpt; \
   if [ $$status -eq 0 ] && grep -q "^FLOORPLAN CHECK PASSED" $(2)/floorplan.rpt; then \
     echo "CHECK PASS floorplan"; \
@@ -114,15 +114,16 @@ own-checks-placed: $(addprefix own-check-placed-,$(CHECKS_PLACED))
 # BAD INPUTS
 # Each check runs once on an input that breaks its target, written from the layout by
 # scripts/bad_inputs.tcl and scripts/bad_inputs.py, and must fail there with the reason
-# given here. The floorplan case starts from the placed database, since the final one
-# fails its utilization item already.
+# given here. The floorplan case starts from the placed database.
 BAD_DIR ?= $(CHECKS_DIR)/bad
-CHECKS_BAD := floorplan vt_mix gated_flops bank_latency reset_x scan_shift power clock_skew
+CHECKS_BAD := floorplan growth vt_mix gated_flops bank_latency reset_x scan_shift power clock_skew
 bad_odb = $(CHECKS_ENV) CHECK_DB=$(1) BAD_CASE=$(2) BAD_DB=$(BAD_DIR)/bad_$(2).odb \
   $(OPENROAD) -no_init -exit scripts/bad_inputs.tcl
 
 bad_floorplan = $(call bad_odb,$(FLOW_LEGAL_ODB),floorplan) && \
   $(call checks_floorplan,$(BAD_DIR)/bad_floorplan.odb,$(BAD_DIR))
+bad_growth = $(call bad_odb,$(FLOW_FINAL_ODB),growth) && \
+  $(call checks_floorplan,$(BAD_DIR)/bad_growth.odb,$(BAD_DIR))
 bad_vt_mix = $(call bad_odb,$(FLOW_FINAL_ODB),vt) && $(call checks_vt_mix,$(BAD_DIR)/bad_vt.odb,$(BAD_DIR))
 bad_gated_flops = $(call bad_odb,$(FLOW_FINAL_ODB),gated) && \
   $(call checks_gated_flops,$(BAD_DIR)/bad_gated.odb,$(BAD_DIR))
@@ -142,6 +143,7 @@ bad_power = test -s $(CHECKS_DIR)/power/load.saif && \
     $(STA) -no_init -exit scripts/check_power_ratio.tcl
 
 bad_reason_floorplan = pins face the core
+bad_reason_growth = within the budget
 bad_reason_vt_mix = SLVT is
 bad_reason_gated_flops = behind a clock gate, below
 bad_reason_bank_latency = cycles, above
