@@ -69,8 +69,11 @@ signoff: $(FLOW_FINAL_ODB)
 	exit $$status
 
 # CI: sign-off's function checks, the flow through global placement with its
-# floorplan and scan targets, and the early constraint checks on the placed design
-test: function ci-flow early
+# floorplan and scan targets, and the early constraint checks on the placed design.
+# The function checks (4 threads) and the flow (8) run side by side.
+test:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target function ci-flow
+	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/signoff
