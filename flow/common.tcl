@@ -26,11 +26,15 @@ proc save_stage {} {
 proc load_timing {} {
   global macro_lib platform_dir constraints_dir top dont_use signal_layers clock_layers
   define_corners ss ff
-  foreach lib [concat [kit_libs SS] [list $macro_lib]] {
-    read_liberty -corner ss $lib
-  }
-  foreach lib [concat [kit_libs FF] [list $macro_lib]] {
-    read_liberty -corner ff $lib
+  foreach corner {ss ff} {
+    foreach lib [concat [kit_libs [string toupper $corner]] [list $macro_lib]] {
+      read_liberty -corner $corner $lib
+    }
+    if {[has_rvt]} {
+      foreach lib [rvt_libs [string toupper $corner]] {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -45,6 +49,12 @@ proc load_timing {} {
   unset_case_analysis [get_ports scan_en]
   set_max_delay 7000 -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
+}
+
+# RVT cells enter the database only at the ECO, with their LEF library
+proc has_rvt {} {
+  global rvt_library
+  return [expr {[[ord::get_db] findLib $rvt_library] ne "NULL"}]
 }
 
 # A constraint that matches nothing is only a warning in OpenSTA, so it is made an error here.
@@ -89,12 +99,16 @@ proc check_supplies {} {
 # LAYOUT PICTURE
 # Drawn by KLayout from the DEF, since the GUI can not save images without a display
 proc save_picture {name} {
-  global stage_dir top tech_lef cell_lef macro_lef flow_dir
+  global stage_dir top tech_lef cell_lef macro_lef rvt_lef flow_dir
   set def $stage_dir/$top.def
   write_def $def
+  set lefs [list $tech_lef $cell_lef $macro_lef]
+  if {[has_rvt]} {
+    lappend lefs $rvt_lef
+  }
   exec -ignorestderr klayout -b -r $flow_dir/picture.py \
     -rd def_file=$def -rd png_file=$stage_dir/$name.png \
-    -rd lef_files=[join [list $tech_lef $cell_lef $macro_lef] " "]
+    -rd lef_files=[join $lefs " "]
   file delete $def
 }
 

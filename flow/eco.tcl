@@ -3,19 +3,14 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 # ECO ON THE ROUTED DATABASE, REPAIR
 # Detailed routing lengthens wires past the global-route estimate, so a few hold and
-# slew misses can appear only on the extracted parasitics (r05: hold -5.1 ps at FF on
-# ten scan inputs, 55 pins over the slew limit at SS). They are repaired here on the
-# routed database. Cells that the repair neither adds nor resizes are locked while the
-# new ones are legalized, and only the nets of new and resized cells and of the cells
-# beside them lose their wires. With no miss, the routed database passes on unchanged.
-#
-# This session ends with the database before detailed routing (eco_pre.odb). The route
-# itself runs in sessions of its own (eco_route.tcl, called by eco_route.sh), since the
-# router can stop on a pin of an untouched cell that lost its access point beside a new
-# one (DRT-1231, twice on r05): the next session then also removes the wires of that
-# cell's nets and routes again. After the last attempt the routed database passes on
-# unchanged, and eco.rpt and the log say so.
-file delete -force $stage_dir/eco_pre.odb $stage_dir/eco_pins.txt $stage_dir/eco.rpt
+# slew misses can appear only on the extracted parasitics. Hold is mended first by
+# threshold-voltage swaps, which leave every wire in place. What is left is repaired
+# with buffers and sizing: cells that the repair neither adds nor resizes are locked
+# while the new ones are legalized, and only the nets of new and resized cells and of
+# the cells beside them lose their wires. This session then ends with the database
+# before detailed routing (eco_pre.odb), which eco_route.sh routes in a session of its
+# own. With no miss, the routed database passes on unchanged.
+file delete -force $stage_dir/eco_pre.odb $stage_dir/eco.rpt
 load_stage drt
 set ::clock_tree_built 1
 load_timing
@@ -27,9 +22,74 @@ set block [ord::get_db_block]
 
 timing_summary before
 
+if {[sta::worst_slack_cmd min] >= $eco_hold_margin * 1e-12 && [sta::worst_slack_cmd max] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  pass_on "hold above its margin and no setup, slew or capacitance miss on the routed parasitics"
+}
+
+# HOLD BY THRESHOLD VOLTAGE
+# An RVT buffer or inverter has the footprint and pins of its LVT twin and is slower, so
+# a swap on a hold path mends hold without moving a cell or touching a wire. On each
+# path below the margin, the unswapped buffer nearest the endpoint is swapped, a round
+# at a time. A swap that takes setup below its margin, or lower than it was, is taken
+# back. The paths of a round are read before its first swap, since a swap invalidates
+# them.
+read_lef $rvt_lef
+foreach corner {ss ff} {
+  foreach lib [rvt_libs [string toupper $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+set setup_floor [expr {$setup_margin * 1e-12}]
+set swapped [dict create]
+set reverted 0
+for {set round 0} {$round < 12} {incr round} {
+  set candidates {}
+  foreach end [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+    set cells {}
+    foreach point [lreverse [get_property $end points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_full_name [$pin instance]]
+      set master [get_property [$pin instance] ref_name]
+      if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin] && [get_lib_cells -quiet */$twin] ne ""} {
+        lappend cells [list $cell $master $twin]
+      }
+    }
+    lappend candidates $cells
+  }
+
+  set progress 0
+  foreach cells $candidates {
+    foreach candidate $cells {
+      lassign $candidate cell master twin
+      if {[dict exists $swapped $cell]} continue
+      set setup_before [sta::worst_slack_cmd max]
+      replace_cell [get_cells $cell] [lindex [get_lib_cells */$twin] 0]
+      set setup_after [sta::worst_slack_cmd max]
+      if {$setup_after < $setup_floor && $setup_after < $setup_before} {
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+        dict set swapped $cell reverted
+        incr reverted
+        continue
+      }
+      dict set swapped $cell $master
+      incr progress
+      break
+    }
+  }
+  if {!$progress} break
+}
+set swaps [expr {[dict size $swapped] - $reverted}]
+set report [open $stage_dir/eco.rpt a]
+puts $report "cells swapped to RVT: $swaps in $round rounds; swaps taken back for setup: $reverted"
+close $report
+timing_summary "rvt"
+
 if {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-  pass_on "no hold, setup, slew or capacitance miss on the routed parasitics"
+  pass_on_swapped
 }
 
 # The state of every cell before repair

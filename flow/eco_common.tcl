@@ -26,3 +26,21 @@ proc pass_on {reason} {
   }
   exit
 }
+
+# Only cells were swapped for their RVT twins: the database is written and the
+# routed wires, and with them the parasitics and the router's reports, pass on
+proc pass_on_swapped {} {
+  global stage_dir build top
+  set report [open $stage_dir/eco.rpt a]
+  puts $report "ECO APPLIED by threshold-voltage swaps alone, with no cell moved and no wire changed"
+  close $report
+  puts "ECO APPLIED by threshold-voltage swaps alone"
+  global_connect
+  check_supplies
+  save_stage
+  save_picture eco
+  foreach {from to} [list $top.spef $top.spef drc.rpt drc.rpt route.rpt route.rpt] {
+    file copy -force $build/drt/$from $stage_dir/$to
+  }
+  exit
+}

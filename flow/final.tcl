@@ -6,7 +6,11 @@ source [file join [file dirname [info script]] common.tcl]
 if {[info exists ::env(FLOW_VIEW_CORNER)]} {
   set corner $::env(FLOW_VIEW_CORNER)
   read_db $stage_dir/$top.odb
-  foreach lib [concat [kit_libs [string toupper $corner]] [list $macro_lib]] {
+  set libs [concat [kit_libs [string toupper $corner]] [list $macro_lib]]
+  if {[has_rvt]} {
+    lappend libs {*}[rvt_libs [string toupper $corner]]
+  }
+  foreach lib $libs {
     read_liberty $lib
   }
   source $platform_dir/setRC.tcl
@@ -48,8 +52,14 @@ write_abstract_lef -bloat_occupied_layers $stage_dir/$top.lef
 set file [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $file]
 close $file
+set lef_files [list $tech_lef $cell_lef $macro_lef]
+set gds_files [list $cell_gds]
+if {[has_rvt]} {
+  lappend lef_files $rvt_lef
+  lappend gds_files $rvt_gds
+}
 set lefs {}
-foreach lef [list $tech_lef $cell_lef $macro_lef] {
+foreach lef $lef_files {
   append lefs "<lef-files>$lef</lef-files>"
 }
 regsub {<lef-files>[^<]*</lef-files>} $technology $lefs technology
@@ -58,7 +68,7 @@ puts -nonewline $file $technology
 close $file
 
 set ::env(GDS_ALLOW_EMPTY) $empty_gds_cells
-exec klayout -zz -rd design_name=$top -rd in_def=$stage_dir/$top.def -rd in_files=$cell_gds \
+exec klayout -zz -rd design_name=$top -rd in_def=$stage_dir/$top.def -rd in_files=[join $gds_files " "] \
   -rd seal_file= -rd layer_map= -rd out_file=$stage_dir/$top.gds -rd tech_file=$stage_dir/$top.lyt \
   -r $orfs_dir/util/def2stream.py > $stage_dir/gds.log 2>@1
 

@@ -10,7 +10,11 @@ set macro_master fakeram_256x64
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $lib_dir/$macro_master.lib
 
-# LVT only. SLVT is held back for late timing repair.
+# LVT for the whole flow. RVT buffers and inverters come in only at the ECO, where a
+# slower cell mends hold without moving a cell or a wire. SLVT is held back for late
+# timing repair.
+set rvt_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set rvt_library asap7sc7p5t_28_R_1x_220121a
 proc kit_libs {corner} {
   global lib_dir
   return [list \
@@ -19,6 +23,10 @@ proc kit_libs {corner} {
     $lib_dir/asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib]
+}
+proc rvt_libs {corner} {
+  global lib_dir
+  return [list $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz]
 }
 
 # The x1p and xp cells are barred as in the platform, to ease congestion.
@@ -138,6 +146,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 # FINAL
 set rcx_rules $platform_dir/rcx_patterns.rules
 set cell_gds $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds
+set rvt_gds $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds
 set empty_gds_cells $macro_master     ;# the fakeram ships no layout
 
 # Local overrides for experiments, kept in the build folder
