@@ -465,7 +465,8 @@ electrical repair           +188.2      +0.62   fanout bound 64 and the slew and
                                                 margins, r09
 synthesis buffers           -351.1      -1.15   4,816 BUFx2 of the netlist, removed before
                                                 placement
-ECO on the routed layout    +30         +0.10   about 400 BUFx2 at most
+ECO on the routed layout    +30         +0.10   about 400 BUFx2 at most, where RVT swaps
+                                                do not suffice
 total                       +1,883      +6.16
 ==========================  ==========  ======  ================================================
 
@@ -524,5 +525,12 @@ the worst endpoint a further 2.0 ps lower (-4.3 ps against -2.3 ps). A 15 ps
 margin therefore covers every class up to its 99th percentile with the 2 ps of
 sign-off extraction. The tail of the macro inputs, a few endpoints, is left to
 the ECO on the routed layout, which repairs hold with a 5 ps margin on the
-extracted parasitics. The margin at global route was 5 ps up to r09, which left
+extracted parasitics. It first swaps the buffers on each failing path for their
+RVT twins, nearest the endpoint first. An RVT buffer has the footprint and pins
+of the LVT one and is slower (a BUFx2 by 2 to 3 ps at FF), so the swap mends
+hold without moving a cell or a wire, and no detailed route is needed. Only
+what the swaps leave is repaired with new buffers, whose route costs about a
+full pass of the router. On r08's routed layout the swaps alone took hold from
+-2.3 ps to +1.0 ps (339 buffers, 3 minutes), and sign-off's slack group then
+passed. The margin at global route was 5 ps up to r09, which left
 -4.3 ps at sign-off on 26 endpoints in r08.
