@@ -203,6 +203,42 @@ Architecture
      - ``pcd_clock_gate``, ``pcd_sync``, ``pcd_reset_sync``, ``pcd_sram``
      - kit clock gate, two-flop synchronizer, reset synchronizer, macro
 
+Size
+~~~~
+
+The requirements estimate about 50,000 cells with eight engines. The slice
+has four engines, the smallest count that they accept, and the frozen RTL
+synthesizes to 63,585 cells (flat, r03 and later). A synthesis that keeps the
+hierarchy (``make report-unit-size``, r11) gives each unit's share. It counts
+66,378 cells, 4% more than the flat run, since logic is no longer optimized
+across unit boundaries.
+
+==============  ===================  =======  ======  ==================================================
+unit            planned (8 engines)  cells    flops   cause of the difference
+==============  ===================  =======  ======  ==================================================
+engines         8 x 4,500            35,629   7,424   each of the four holds both codewords of three
+                                                      sets, 1,536 bits, so 1,856 flops against 900
+engine ports    8 x 800              8,271    792     four ports, each writing back two codewords
+                                                      a group, so the return path is twice as wide
+banks           8 x 450              8,285    1,232   the macro inputs are registered (154 flops a
+                                                      bank) besides the read capture
+ingress         2,000                6,286    1,067   the 512-bit group is assembled from 16 beats and
+                                                      held, with a select for each bit
+egress          2,500                3,258    1,095
+sequencer       1,500                2,371    409
+stall breaker   1,000                592      74      counts and four indices instead of 512-bit maps
+registers       1,500                1,646    336
+clock gates,    \-                   27       4
+synchronizers
+total           54,500               66,378   12,433
+==============  ===================  =======  ======  ==================================================
+
+Two causes run through every unit. The kit's scan-ready flop (DFFHQN) has only
+an inverted output, so synthesis adds inverters, about one for every flop that
+feeds logic (8,600 in the units above). ABC also leaves about 5,200 buffers,
+which placement removes and replaces with its own repair. Nothing is padded or
+cut to approach the estimate.
+
 Bank mapping
 ~~~~~~~~~~~~
 

@@ -199,3 +199,12 @@ report-hold-buffers:
 	  scripts/report_hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers_$(REPORT_STAGE).rpt 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/hold_buffers_$(REPORT_STAGE).rpt; exit 1; }
 	@grep -A20 "^hold cells" $(CHECKS_DIR)/hold_buffers_$(REPORT_STAGE).rpt
+
+# CELLS BY UNIT
+# A report for sizing, from a synthesis that keeps the hierarchy. It judges nothing.
+.PHONY: report-unit-size
+report-unit-size:
+	@mkdir -p $(CHECKS_DIR)/units
+	@FLOW_TOP=$(FLOW_TOP) FLOW_RTL="$(FLOW_RTL)" REPORT_DIR=$(CHECKS_DIR)/units $(YOSYS) -c scripts/report_unit_size.tcl \
+	  > $(CHECKS_DIR)/units/unit_size.log 2>&1 || { tail -20 $(CHECKS_DIR)/units/unit_size.log; exit 1; }
+	@awk '/design hierarchy/ { show = 1 } show' $(CHECKS_DIR)/units/unit_size.rpt
