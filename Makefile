@@ -58,14 +58,17 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # The whole run of the sign-off command on the final layout, which writes its figures
-# to runs/signoff.csv, then the project's own checks of the targets that the command
-# does not measure, then each own check on an input that breaks its target, where it
-# must fail. The run's verdict is kept, and the target fails when any part fails.
+# to runs/signoff.csv, and beside it the project's own checks of the targets that the
+# command does not measure, then each own check on an input that breaks its target,
+# where it must fail. The command's output is shown when both are done. Its verdict is
+# kept, and the target fails when any part fails.
 signoff: $(FLOW_FINAL_ODB)
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(BUILD)/signoff/pcd_slice || status=1; \
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(BUILD)/signoff/pcd_slice > $(BUILD)/signoff/pcd_slice.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	wait $$run || status=1; \
+	cat $(BUILD)/signoff/pcd_slice.log; \
 	exit $$status
 
 # CI: sign-off's function checks, the flow through global placement with its
