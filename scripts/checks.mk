@@ -208,3 +208,21 @@ report-unit-size:
 	@FLOW_TOP=$(FLOW_TOP) FLOW_RTL="$(FLOW_RTL)" REPORT_DIR=$(CHECKS_DIR)/units $(YOSYS) -c scripts/report_unit_size.tcl \
 	  > $(CHECKS_DIR)/units/unit_size.log 2>&1 || { tail -20 $(CHECKS_DIR)/units/unit_size.log; exit 1; }
 	@awk '/design hierarchy/ { show = 1 } show' $(CHECKS_DIR)/units/unit_size.rpt
+
+# WIRES KEPT BY THE ECO
+# A report for the run record: the nets whose wires differ between detailed route and
+# the ECO. It judges nothing.
+.PHONY: report-eco-wires
+report-eco-wires:
+	@mkdir -p $(CHECKS_DIR)
+	@for stage in drt eco; do \
+	  CHECK_DB=$(FLOW_BUILD)/$$stage/$(FLOW_TOP).odb REPORT_FILE=$(CHECKS_DIR)/wires_$$stage.txt \
+	    $(OPENROAD) -no_init -exit scripts/report_wires.tcl > $(CHECKS_DIR)/wires_$$stage.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/wires_$$stage.log; exit 1; }; \
+	done
+	@sort $(CHECKS_DIR)/wires_drt.txt > $(CHECKS_DIR)/wires_drt.sorted
+	@sort $(CHECKS_DIR)/wires_eco.txt > $(CHECKS_DIR)/wires_eco.sorted
+	@echo "nets at detailed route: $$(wc -l < $(CHECKS_DIR)/wires_drt.sorted)"
+	@echo "nets after the ECO: $$(wc -l < $(CHECKS_DIR)/wires_eco.sorted)"
+	@echo "nets whose wires are unchanged: $$(comm -12 $(CHECKS_DIR)/wires_drt.sorted $(CHECKS_DIR)/wires_eco.sorted | wc -l)"
+	@echo "nets new or changed by the ECO: $$(comm -13 $(CHECKS_DIR)/wires_drt.sorted $(CHECKS_DIR)/wires_eco.sorted | wc -l)"
