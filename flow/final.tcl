@@ -16,11 +16,14 @@ if {[info exists ::env(FLOW_VIEW_CORNER)]} {
   source $platform_dir/setRC.tcl
   read_spef $stage_dir/$top.$corner.spef
 
-  # write_timing_model counts the driving cell of the clock port into every arc, so the
-  # view is written from the constraints without driving cells. Derates are left to
+  # write_timing_model counts the driving cell of the clock port into every arc, and the
+  # port loads once more on top of the output tables (r08: out_data 26.7 ps late at SS),
+  # so the view is written from the constraints without either. Derates are left to
   # the top.
   rename set_driving_cell {}
   proc set_driving_cell {args} {}
+  rename set_load {}
+  proc set_load {args} {}
   set ::clock_tree_built 1
   read_sdc_strict $constraints_dir/$top.func.sdc
   set_clock_latency -source 0 [all_clocks]
