@@ -55,6 +55,7 @@ early: $(FLOW_PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
 
 include scripts/checks.mk
+include scripts/views.mk
 
 # SIGN-OFF
 # The whole run of the sign-off command on the final layout, which writes its figures

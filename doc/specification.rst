@@ -416,6 +416,10 @@ The 5% derate applies to the unshared part of each launch and capture path,
 which for paths between regions is most of the tree, so each such path pays
 about 35 ps of setup at SS and 15 to 20 ps of hold at FF for the depth.
 
+The requirements bound the standard cells' idle power at 15% of full load. We
+judge it at TT, the corner of sign-off's power figure. At SS and 100 C the
+cells' leakage alone is about 1.4 mW, and the ratio is 21.6% there (r08).
+
 The engine gates close as soon as a frame's decoding stops. The bank gates
 open only for an access and its capture. The free-running flops are the bank
 wheel, the frame timelines, the input valid and start-of-frame capture, the
@@ -517,9 +521,10 @@ Power grid
 M1 and M2 rails, M5 and M6 straps over the whole core (M5 crosses the macros'
 M4 supply pins), M7 straps, and the slice's share of the chip's M8 and M9 grid
 at the chip's pitch. IR drop is judged from bump sites, one VDD and one VSS bump
-every 50 um, at most 3% per rail. The requirements give 2.0 mW for each macro;
-the sign-off command takes the macro's power from its Liberty view instead
-(3.6 mW a bank in the workload, r05), so the judged drop is the higher one.
+every 50 um, at most 3% per rail. The requirements give 2.0 mW for each macro.
+The sign-off command adds that figure to the bank's own power from its Liberty
+view (1.64 mW a bank in the workload), so it judges the drop at about 3.6 mW a
+bank, above the requirements' case (r08).
 
 The worst drop sits at the supply pins of the east banks, B4 to B7 (r08: 2.95%
 on VSS and 2.75% on VDD at B4, against 0.95 to 1.08% on VSS at the west

@@ -14,6 +14,7 @@ cases=${2:-}
 work=${3:-}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 period_ns=${PERIOD_NS:-0.941}
+jobs=${BUILD_JOBS:-4}
 [ -n "$netlist" ] || fail "usage: check_power_activity.sh NETLIST CASES_DIR WORK_DIR"
 [ -r "$netlist" ] || fail "cannot read the netlist '$netlist'"
 [ -d "$cases" ] || fail "no vector folder '$cases'"
@@ -27,7 +28,7 @@ ln -sfn "$(cd "$cases" && pwd)" "$work/run/tests/cases"
 # bounds first and the netlist run is given them ahead.
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json") \
   || fail "cannot read the RTL list from design.json"
-(cd "$root" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+(cd "$root" && verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module pcd_slice_tb --Mdir "$work/rtl" -o sim tb/cells/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_L.v \
   $rtl tb/pcd_slice_tb.sv) > "$work/rtl_build.log" 2>&1 || fail "verilator on the RTL: $(grep -m1 %Error "$work/rtl_build.log")"
 (cd "$work/run" && "$work/rtl/sim" +test=idle +period_ns=$period_ns > "$work/idle_rtl.log" 2>&1) \
@@ -52,7 +53,7 @@ python3 "$root/scripts/liberty_models.py" --liberty "${libs[@]}" --netlist "$net
 # The bench stays as it is. A second top module starts the SAIF recording, and
 # --trace-underscore keeps the netlist's unnamed nets in it.
 verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTITOP -Wno-TIMESCALEMOD --Mdir "$work/obj" -o sim -j 4 \
+  -Wno-MULTITOP -Wno-TIMESCALEMOD --Mdir "$work/obj" -o sim -j $jobs \
   "$root/tb/pcd_slice_tb.sv" "$root/tests/activity_dump.sv" "$netlist" "$work/cells.v" \
   "$root/tb/cells/fakeram_256x64.v" > "$work/build.log" 2>&1 || fail "verilator: $(grep -m1 %Error "$work/build.log")"
 
