@@ -70,7 +70,8 @@
       "+test=apb",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=reset_both +seed=1"
+      "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

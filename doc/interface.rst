@@ -72,15 +72,15 @@ the order and format of ingress. Back-to-back frames leave back to back.
 Status word
 -----------
 
-=======  ============  =========================================================
-bits     field         meaning
-=======  ============  =========================================================
-12:0     CORRECTED     bit flips applied to the frame, corrections and stall-breaker flips
-16:13    PASSES        passes (half-iterations) run, 0 to 10
-19:17    RETRIES       stall-breaker rounds used
-21:20    STOP          0 converged, 1 iteration limit, 2 budget, 3 stall
-22       UNCORRECTABLE set unless STOP is 0
-=======  ============  =========================================================
+=======  =============  ===================================================================
+bits     field          meaning
+=======  =============  ===================================================================
+12:0     CORRECTED      bit flips applied to the frame, corrections and stall-breaker flips
+16:13    PASSES         passes (half-iterations) run, 0 to 10
+19:17    RETRIES        stall-breaker rounds used
+21:20    STOP           0 converged, 1 iteration limit, 2 budget, 3 stall
+22       UNCORRECTABLE  set unless STOP is 0
+=======  =============  ===================================================================
 
 Registers
 ---------
@@ -128,17 +128,32 @@ requests that meet                         outcome
 CONFIG write while CONFIG_PENDING          waits with ``apb_pready`` low until the update before it is
                                            taken, then completes and starts its own update
 CONFIG read while CONFIG_PENDING           completes at once with the value last written
+CONFIG write while COMPUTE_RESET           completes at once and starts no update, and the reload after
+                                           the reset carries the value last written
 SNAPSHOT write while SNAPSHOT_PENDING      waits until the snapshot before it is taken, then starts another
 counter read while SNAPSHOT_PENDING        waits until the snapshot is taken, then returns the new value
-counter event in the cycle of a copy       counted in the next snapshot
-configuration update and start of frame    the frame takes the shadow as it was before the update
+counter event during a snapshot            the four snapshots hold the counts of one ``clk`` edge, and an
+                                           event in the cycle of the copy is counted in the next snapshot
+configuration update and start of frame    the frame takes the whole shadow as it was before the update
 on the same ``clk`` edge
 ENABLE cleared while frames are in flight  every frame already accepted is decoded and emitted, and every
                                            later start of frame is ignored until ENABLE is set again
+``rst_n`` during a configuration update    the request is dropped, the snapshots read zero, and after the
+or a snapshot                              reset the shadow is reloaded with CONFIG
+``presetn`` during a configuration update  the shadow keeps the configuration it had or takes the one
+                                           written, never another, and which one is free
+``presetn`` during a snapshot              the snapshots keep the last snapshot or take the new copy, all
+                                           four alike, and which one is free
 ingress, egress, write-back and stall-     never meet: the bank wheel gives ingress phase 0, egress phase 8
 breaker flips on one bank                  and the decoder the other 14, and a decoder slot carries one
                                            read, one write or one flip access
 =========================================  ================================================================
+
+A request that the ``clk`` side has taken stays taken, so a reset that comes
+later in the same transfer cannot undo it. A stall-breaker flip reads its word
+in one decoder slot and writes it two slots later, and an ingress write or an
+egress read of the same bank can fall between the two. Each keeps its own data,
+because the flip holds the word it read.
 
 Resets
 ------
@@ -155,13 +170,21 @@ alone         Egress outputs go to zero. Counters, snapshots, the shadow and the
               are dropped. When the reset ends the APB side sends CONFIG again, and no
               start of frame is accepted before the shadow has it. SNAPSHOT and counter
               accesses end with ``apb_pslverr`` while the reset is seen.
-``presetn``   The APB registers return to reset values and pending requests are dropped.
-alone         ``apb_pready`` is low until the reset has been released through its
-              synchronizer, so an access in that time waits. The ``clk`` domain keeps its
-              shadow and active set and goes on decoding, so CONFIG then reads back reset
-              values that are not in use until CONFIG is written.
+``presetn``   The APB registers return to reset values, and pending requests that the
+alone         ``clk`` side has not taken are dropped. ``apb_pready`` is low until the
+              reset has been released through its synchronizer, so an access in that
+              time waits. The ``clk`` domain keeps its shadow and active set and goes on
+              decoding, so CONFIG then reads back reset values that are not in use until
+              CONFIG is written.
 both          Everything returns to reset values.
 ============  ===========================================================================
+
+No port takes a transfer while the logic behind it is in reset. Ingress ignores
+every beat during ``rst_n``, SNAPSHOT and counter accesses end with
+``apb_pslverr`` while the APB side sees ``rst_n``, and ``apb_pready`` stays low
+through ``presetn``. The APB side sees ``rst_n`` from the third ``pclk`` edge after
+the fall at the latest and until at least the second ``pclk`` edge after the rise,
+so an access in the first ``pclk`` cycle after the rise still sees the reset.
 
 After ``rst_n`` rises, a start of frame in the first two cycles is ignored, since
 the domain is still in reset. One that comes 64 cycles or more after the rise

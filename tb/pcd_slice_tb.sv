@@ -43,6 +43,8 @@ module pcd_slice_tb;
   typedef struct {
     int frame;
     longint start;
+    bit optional;                        // taken only if the slice emits it
+    int label;                           // sweep step of the frame, -1 outside a sweep
   } emission_t;
 
   // DUT PORTS
@@ -280,6 +282,8 @@ module pcd_slice_tb;
   logic [31:0] config_apb = CONFIG_RESET;      // APB CONFIG register
   logic [31:0] config_shadow = CONFIG_RESET;   // clk-domain shadow
   bit          shadow_known = 1'b1;
+  bit          shadow_either = 1'b0;        // while unknown, the shadow is config_shadow or config_other
+  logic [31:0] config_other = CONFIG_RESET;
 
   bit          clk_in_reset = 1'b0;
   longint      rise_edge = -1000000;           // first clk edge with rst_n high after a reset
@@ -295,6 +299,10 @@ module pcd_slice_tb;
   int          outstanding = 0;                // accepted frames not yet fully emitted
   longint      last_start = -1000000;
   emission_t   emissions[$];
+  bit          frame_optional = 1'b0;
+  int          frame_label = -1;
+  int          sweep_label = -1;
+  int          sweep_taken[int];               // by sweep step: 1 if its frame left the slice
 
   int unsigned snapshot_low [0:3] = '{0, 0, 0, 0};
   int unsigned snapshot_high [0:3] = '{0, 0, 0, 0};
@@ -343,6 +351,7 @@ module pcd_slice_tb;
     snapshot_high = '{0, 0, 0, 0};
     config_shadow = CONFIG_RESET;
     shadow_known = 1'b1;
+    shadow_either = 1'b0;
   endfunction
 
   function automatic void count_break();
@@ -352,6 +361,8 @@ module pcd_slice_tb;
 
   function automatic void ingress_step();
     longint after_rise;
+    bit tentative;
+    logic [31:0] taken_config;
     after_rise = edge_count - rise_edge + 1;
     if (in_valid && in_sof) begin
       if (frame_open) begin
@@ -364,22 +375,32 @@ module pcd_slice_tb;
         fail("stimulus: start of frame while the configuration reloads after rst_n");
         return;
       end
-      if (!shadow_known) begin
+      if (!shadow_known && !shadow_either) begin
         fail("stimulus: start of frame during a configuration update");
         return;
       end
-      if (!config_shadow[0]) begin
+
+      // With two possible shadows only the other one may enable, so the frame is optional
+      tentative = !shadow_known;
+      taken_config = tentative ? config_other : config_shadow;
+      if (tentative && config_shadow[0]) begin
+        fail("stimulus: start of frame with both possible shadows enabled");
+        return;
+      end
+      if (!taken_config[0]) begin
         return;
       end
       if (drive_frame < 0 || drive_beat != 0) begin
         fail("stimulus: accepted start of frame carries no vector frame");
         return;
       end
-      if (frame_config(drive_frame) != (config_shadow & ~32'h1)) begin
+      if (frame_config(drive_frame) != (taken_config & ~32'h1)) begin
         fail($sformatf("stimulus: frame %0d needs CONFIG %h, the slice holds %h",
-                       drive_frame, frame_config(drive_frame) | 1, config_shadow));
+                       drive_frame, frame_config(drive_frame) | 1, taken_config));
         return;
       end
+      frame_optional = tentative;
+      frame_label = sweep_label;
       frame_open = 1'b1;
       frame_tag = drive_frame;
       frame_beats = 1;
@@ -404,7 +425,7 @@ module pcd_slice_tb;
             fail("stimulus: frames closer than one frame time");
           end
           last_start = frame_sof_edge + LATENCY;
-          emissions.push_back('{frame_tag, frame_sof_edge + LATENCY});
+          emissions.push_back('{frame_tag, frame_sof_edge + LATENCY, frame_optional, frame_label});
         end
       end
     end
@@ -423,6 +444,18 @@ module pcd_slice_tb;
 
     while (emissions.size() > 0 && edge_count >= emissions[0].start + longint'(BEATS)) begin
       void'(emissions.pop_front());
+    end
+
+    // An optional frame is due if its first beat is valid, and otherwise was never accepted
+    if (emissions.size() > 0 && emissions[0].optional && edge_count == emissions[0].start) begin
+      if (emissions[0].label >= 0) begin
+        sweep_taken[emissions[0].label] = int'(seen_valid === 1'b1);
+      end
+      if (seen_valid === 1'b1) begin
+        emissions[0].optional = 1'b0;
+      end else begin
+        void'(emissions.pop_front());
+      end
     end
     want_valid = 1'b0;
     want_sof = 1'b0;
@@ -511,6 +544,7 @@ module pcd_slice_tb;
     if (rst_n && edge_count - rise_edge + 1 == RELOAD_EDGES) begin
       config_shadow = config_apb;
       shadow_known = 1'b1;
+      shadow_either = 1'b0;
     end
 
     if (edge_count == relax_end) begin
@@ -718,6 +752,7 @@ module pcd_slice_tb;
     poll_status(STATUS_CONFIG_PENDING | STATUS_COMPUTE_RESET, "CONFIG_PENDING never clears");
     config_shadow = config_apb;
     shadow_known = 1'b1;
+    shadow_either = 1'b0;
   endtask
 
   task automatic program_config(logic [31:0] value);
@@ -740,6 +775,7 @@ module pcd_slice_tb;
     poll_status(32'h7, "slice never leaves reset");
     config_shadow = config_apb;
     shadow_known = 1'b1;
+    shadow_either = 1'b0;
   endtask
 
   // COUNTERS
@@ -1581,6 +1617,381 @@ module pcd_slice_tb;
     reset_both_pass(1, pool);
   endtask
 
+  // RESET SWEEP
+  // Step k of a sweep acts in clk cycle k after the first clk edge that follows the setup
+  // edge of the write, and step -1 between the two edges. Resets fall a quarter nanosecond
+  // after a clk falling edge, away from every clk edge.
+  localparam real SWEEP_PHASE_NS = 0.25;
+  localparam real SWEEP_ROOM_NS = 0.1;     // least time from the setup edge to the next clk edge
+  localparam logic [31:0] CONFIG_OTHER = 32'h0007_0F00;    // disabled, limit 15, retry 7
+  localparam int RESET_CLK = 1;
+  localparam int RESET_APB = 2;
+  localparam int RESET_BOTH = 3;
+
+  function automatic string reset_name(int which);
+    case (which)
+      RESET_CLK: return "rst_n";
+      RESET_APB: return "presetn";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  // Time from t to the next clk rising edge, from the clock generator's edge times
+  function automatic real clk_rise_after(real t);
+    longint period_ps;
+    longint first_ps;
+    longint now_ps;
+    longint next_ps;
+    period_ps = longint'(clk_period_ns * 1000.0 + 0.5);
+    first_ps = period_ps - period_ps / 2;
+    now_ps = longint'(t * 1000.0 + 0.5);
+    next_ps = (now_ps < first_ps) ? first_ps : first_ps + ((now_ps - first_ps) / period_ps + 1) * period_ps;
+    return real'(next_ps - now_ps) / 1000.0;
+  endfunction
+
+  // Returns at a pclk falling edge whose next rising edge is clear of a clk rising edge
+  task automatic sweep_start();
+    @(negedge pclk);
+    if (clk_rise_after($realtime + 2.0) < SWEEP_ROOM_NS) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  // Called at the setup edge; returns inside the clk cycle of the step
+  task automatic sweep_wait(int step);
+    if (step < 0) begin
+      #(clk_rise_after($realtime) / 2.0);
+    end else begin
+      @(posedge clk);
+      repeat (step) @(posedge clk);
+      @(negedge clk);
+      #(SWEEP_PHASE_NS);
+    end
+  endtask
+
+  // Write at the next pclk edge, and assert the resets in the clk cycle of the step
+  task automatic write_under_reset(logic [11:0] address, logic [31:0] data, int which, int offset);
+    sweep_start();
+    fork
+      write_expect(address, data);
+      begin
+        @(posedge pclk);
+        sweep_wait(offset);
+        fork
+          if (which != RESET_APB) pulse_rst_n();
+          if (which != RESET_CLK) pulse_presetn();
+        join
+      end
+    join
+  endtask
+
+  // clk cycles from the setup edge of a write to the end of the first STATUS read that shows it done
+  task automatic measure_transfer(logic [11:0] address, logic [31:0] data, logic [31:0] mask, output int cycles);
+    longint start;
+    logic [31:0] status;
+    logic error;
+    @(negedge pclk);
+    fork
+      write_expect(address, data);
+      begin
+        @(posedge pclk);
+        start = edge_count;
+      end
+    join
+    do begin
+      apb_read(ADDR_STATUS, status, error, ANY_WAIT);
+    end while ((status & mask) != 0 && edge_count < start + 1000);
+    if ((status & mask) != 0) begin
+      fail($sformatf("write of %s: the transfer never completes", register_name(address)));
+    end
+    cycles = int'(edge_count - start);
+  endtask
+
+  // A start of frame and one beat, then a gap: counted in FRAMING_ERRORS if accepted.
+  // At once, the start of frame is sampled at the next clk edge.
+  task automatic send_probe(int frame, bit at_once = 1'b0);
+    if (!at_once) begin
+      @(negedge clk);
+    end
+    send_frame(frame, 0, 2);
+    send_gap(1, 1'b0);
+    bus_idle();
+  endtask
+
+  task automatic sweep_config_step(int which, int offset, int frame, logic [31:0] enabled);
+    logic [31:0] data;
+    logic error;
+    int waits;
+    @(negedge pclk);
+    if (which == RESET_APB) begin
+      // presetn, enabling update in flight
+      program_config(CONFIG_OTHER);
+      write_under_reset(ADDR_CONFIG, enabled, which, offset);
+      read_expect(ADDR_CONFIG, CONFIG_RESET, 1'b0, MUST_WAIT);
+      config_apb = CONFIG_RESET;
+      config_other = enabled;
+      shadow_either = 1'b1;
+      shadow_known = 1'b0;
+      read_expect(ADDR_STATUS, 32'h0);
+      sweep_label = 1001 + offset;
+      send_probe_frame(frame);
+      sweep_label = -1;
+      return;
+    end
+
+    // rst_n and both, disabling update in flight
+    ensure_config(frame);
+    write_under_reset(ADDR_CONFIG, CONFIG_OTHER, which, offset);
+    if (which == RESET_CLK) begin
+      // a CONFIG write in the first pclk cycle after the rise takes no wait state, and the reload
+      // carries it; a start of frame in the first clk cycle is ignored
+      fork
+        write_expect(ADDR_CONFIG, enabled);
+        send_probe(frame, 1'b1);
+      join
+      wait_clk_ready();
+      read_expect(ADDR_CONFIG, enabled);
+      send_probe(frame);
+    end else begin
+      config_apb = CONFIG_RESET;
+      fork
+        apb_access(1'b0, ADDR_ID, 32'h0, 4'h0, data, error, waits);
+        send_probe(frame, 1'b1);
+      join
+      if (waits == 0 || error !== 1'b0 || data !== ID_VALUE) begin
+        fail($sformatf("read of ID in the first pclk cycle after both resets: %h, apb_pslverr %b, %0d waits",
+                       data, error, waits));
+      end
+      wait_clk_ready();
+      check_reset_values();
+      send_probe(frame);
+    end
+    repeat (COUNT_MARGIN) @(negedge clk);
+    snapshot_and_check();
+  endtask
+
+  // A whole frame whose start of frame the slice may take or ignore
+  task automatic send_probe_frame(int frame);
+    @(negedge clk);
+    send_frame(frame);
+    bus_idle();
+  endtask
+
+  task automatic sweep_snapshot_step(int which, int offset, int frame);
+    int unsigned earlier [0:3];
+    int unsigned later [0:3];
+    logic [31:0] data [0:3];
+    logic error;
+    bit old_copy;
+    bit new_copy;
+    @(negedge pclk);
+    ensure_config(frame);
+
+    // counts that differ from the last snapshot
+    repeat (1 + (offset + 3) % 3) send_probe(frame);
+    repeat (COUNT_MARGIN) @(negedge clk);
+    @(negedge pclk);
+    for (int i = 0; i < 4; i++) begin
+      earlier[i] = snapshot_low[i];
+      later[i] = history[slot(edge_count)][i];
+    end
+
+    write_under_reset(ADDR_SNAPSHOT, 32'h1, which, offset);
+    case (which)
+      RESET_CLK: begin
+        // a counter read in the first pclk cycle after the rise still sees the reset
+        fork
+          read_expect(ADDR_FRAMES, 32'h0, 1'b1);
+          send_probe(frame, 1'b1);
+        join
+        wait_clk_ready();
+        read_expect(ADDR_STATUS, 32'h0);
+        check_counters();
+      end
+      RESET_APB: begin
+        // the snapshot in flight is taken or dropped, for all four counters alike
+        read_expect(ADDR_STATUS, 32'h0, 1'b0, MUST_WAIT);
+        config_apb = CONFIG_RESET;
+        old_copy = 1'b1;
+        new_copy = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          apb_read(counter_address(i), data[i], error);
+          if (error !== 1'b0) begin
+            fail($sformatf("read of %s after presetn: apb_pslverr", register_name(counter_address(i))));
+          end
+          old_copy &= data[i] == earlier[i];
+          new_copy &= data[i] == later[i];
+        end
+        if (!old_copy && !new_copy) begin
+          fail($sformatf("counters after presetn during a snapshot: %0d %0d %0d %0d, neither the last snapshot nor the counts",
+                         data[0], data[1], data[2], data[3]));
+        end
+        sweep_taken[2001 + offset] = int'(new_copy);
+      end
+      default: begin
+        config_apb = CONFIG_RESET;
+        fork
+          read_expect(ADDR_ID, ID_VALUE, 1'b0, MUST_WAIT);
+          send_probe(frame, 1'b1);
+        join
+        wait_clk_ready();
+        check_reset_values();
+      end
+    endcase
+    snapshot_and_check();
+  endtask
+
+  // A start of frame on each clk cycle of a configuration update that enables the slice
+  task automatic sweep_start_step(int offset, int frame, logic [31:0] enabled);
+    @(negedge pclk);
+    program_config(CONFIG_OTHER);
+    config_other = enabled;
+    shadow_either = 1'b1;
+    shadow_known = 1'b0;
+    sweep_label = offset + 1;
+    sweep_start();
+    fork
+      write_expect(ADDR_CONFIG, enabled);
+      begin
+        // the start of frame is sampled at the clk edge that ends the cycle of the step
+        @(posedge pclk);
+        if (offset < 0) begin
+          #(clk_rise_after($realtime) / 2.0);
+        end else begin
+          @(posedge clk);
+          repeat (offset) @(posedge clk);
+          @(negedge clk);
+        end
+        send_frame(frame);
+        bus_idle();
+      end
+    join
+    sweep_label = -1;
+    wait_config_taken();
+  endtask
+
+  // Outcomes of one sweep, indexed from step -1: dropped at the first step and taken at the last
+  function automatic void check_sweep(string what, int base, int last);
+    string line;
+    line = "";
+    for (int k = 0; k <= last; k++) begin
+      if (!sweep_taken.exists(base + k)) begin
+        fail($sformatf("%s: no outcome at step %0d", what, k - 1));
+        return;
+      end
+      line = {line, sweep_taken[base + k] ? "1" : "0"};
+    end
+    $display("%s, taken at steps -1 to %0d: %s", what, last - 1, line);
+    if (sweep_taken[base] != 0 || sweep_taken[base + last] != 1) begin
+      fail($sformatf("%s: expected the first step dropped and the last taken", what));
+    end
+
+    // a request taken at one step is taken at every later step
+    for (int k = 1; k <= last; k++) begin
+      if (sweep_taken[base + k - 1] == 1 && sweep_taken[base + k] == 0) begin
+        fail($sformatf("%s: step %0d dropped after step %0d took it", what, k - 1, k - 2));
+      end
+    end
+  endfunction
+
+  // Counter events in every cycle while snapshots are taken
+  task automatic storm_snapshots(int frame, int cycles);
+    int unsigned start;
+    bit storm_over;
+    ensure_config(frame);
+    snapshot_and_check();
+    start = snapshot_low[3];
+    storm_over = 1'b0;
+    fork
+      begin
+        @(negedge clk);
+        repeat (cycles) put_beat(1'b1, 1'b1, in_mem[frame*BEATS][31:0], frame, 0);
+        storm_over = 1'b1;
+        send_gap(1, 1'b0);
+        bus_idle();
+      end
+      begin
+        repeat (100) @(negedge clk);
+        repeat (4) begin
+          @(negedge pclk);
+          take_snapshot(1'b0);
+          check_counters();
+        end
+        if (storm_over) begin
+          fail("stimulus: the breaks ended before the last snapshot");
+        end
+      end
+    join
+    repeat (COUNT_MARGIN) @(negedge clk);
+    snapshot_and_check();
+    if (snapshot_low[3] != start + cycles) begin
+      fail($sformatf("FRAMING_ERRORS %0d after %0d breaks from %0d", snapshot_low[3], cycles, start));
+    end
+  endtask
+
+  task automatic run_reset_sweep();
+    int frame;
+    int list[$];
+    int config_cycles;
+    int snapshot_cycles;
+    logic [31:0] enabled;
+    frame = special_frame();
+    if (frame < 0) begin
+      fail("no frame for a configuration other than the reset one");
+      return;
+    end
+    enabled = frame_config(frame) | 32'h1;
+    if (enabled == CONFIG_OTHER || CONFIG_OTHER == CONFIG_RESET) begin
+      fail("stimulus: the sweep configurations are not distinct");
+      return;
+    end
+
+    // length of each transfer, from its setup edge to a STATUS read that shows it done
+    @(negedge pclk);
+    program_config(CONFIG_OTHER);
+    measure_transfer(ADDR_CONFIG, enabled, STATUS_CONFIG_PENDING, config_cycles);
+    wait_config_taken();
+    measure_transfer(ADDR_SNAPSHOT, 32'h1, STATUS_SNAPSHOT_PENDING, snapshot_cycles);
+    snapshot_and_check();
+    $display("configuration update %0d clk cycles, snapshot %0d clk cycles", config_cycles, snapshot_cycles);
+
+    // each reset in each cycle of a configuration update
+    for (int which = RESET_CLK; which <= RESET_BOTH; which++) begin
+      for (int k = -1; k <= config_cycles; k++) begin
+        sweep_config_step(which, k, frame, enabled);
+      end
+      if (which == RESET_CLK) begin
+        // the reloaded configuration decodes a frame with its limits
+        list.push_back(frame);
+        run_frames(list);
+        snapshot_and_check();
+      end
+      wait_drain();
+      $display("%s swept over the configuration update", reset_name(which));
+    end
+    check_sweep("presetn during the configuration update", 1000, config_cycles + 1);
+
+    // each reset in each cycle of a snapshot
+    for (int which = RESET_CLK; which <= RESET_BOTH; which++) begin
+      for (int k = -1; k <= snapshot_cycles; k++) begin
+        sweep_snapshot_step(which, k, frame);
+      end
+      $display("%s swept over the snapshot", reset_name(which));
+    end
+    check_sweep("presetn during the snapshot", 2000, snapshot_cycles + 1);
+
+    // a start of frame in each cycle of a configuration update
+    for (int k = -1; k <= config_cycles; k++) begin
+      sweep_start_step(k, frame, enabled);
+    end
+    wait_drain();
+    check_sweep("start of frame during the configuration update", 0, config_cycles + 1);
+
+    storm_snapshots(frame, 600);
+    wait_drain();
+    snapshot_and_check();
+  endtask
+
   // MAIN
   initial begin
     scan_en = 1'b0;
@@ -1607,7 +2018,7 @@ module pcd_slice_tb;
     clear_sets();
     case (test_name)
       "workload", "idle", "stall", "limits", "table", "framing", "config", "apb": load_set(test_name);
-      "reset_clk", "reset_apb", "reset_both": begin
+      "reset_clk", "reset_apb", "reset_both", "reset_sweep": begin
         // the limits set is appended in case the reset set holds only default-configuration frames
         load_set("reset");
         load_set("limits");
@@ -1618,20 +2029,48 @@ module pcd_slice_tb;
     if (test_name == "reset_both") begin
       watchdog_ns = 2.0 * watchdog_ns;
     end
+    if (test_name == "reset_sweep") begin
+      watchdog_ns = 4.0 * watchdog_ns;
+    end
 
-    // Both resets fall just after time zero, so that the asynchronous clear of the
-    // reset synchronizers sees an edge also when the simulation starts from random state
+    // The resets fall after time zero, so that the asynchronous clear of the reset
+    // synchronizers sees an edge also when the simulation starts from random state
     #(0.1);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    #(100.0);
-    @(negedge clk);
-    rst_n = 1'b1;
-    rst_rise_time = $realtime;
-    @(negedge pclk);
-    presetn = 1'b1;
+    if (test_name == "reset_sweep") begin
+      // Each reset alone at the specification's minimum, each domain from its random start.
+      // rst_n comes first, because the assertions of the crossings hold only once the clk
+      // domain has been reset. The shadow is unknown until CONFIG is written.
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_rise_time = $realtime;
+      rst_n = 1'b1;
+      #(20.0);
+      presetn = 1'b0;
+      #(RESET_NS);
+      presetn = 1'b1;
+    end else if (test_name == "reset_both") begin
+      // both resets together at the specification's minimum
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(RESET_NS);
+      rst_rise_time = $realtime;
+      rst_n = 1'b1;
+      presetn = 1'b1;
+    end else begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(100.0);
+      @(negedge clk);
+      rst_n = 1'b1;
+      rst_rise_time = $realtime;
+      @(negedge pclk);
+      presetn = 1'b1;
+    end
     apb_monitor_on = 1'b1;
     wait_clk_ready();
+    if (test_name == "reset_sweep") begin
+      shadow_known = 1'b0;
+    end
     @(negedge clk);
 
     case (test_name)
@@ -1644,6 +2083,7 @@ module pcd_slice_tb;
       "reset_clk": run_reset_clk();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
+      "reset_sweep": run_reset_sweep();
       default: ;
     endcase
 
