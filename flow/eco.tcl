@@ -28,7 +28,8 @@ if {[sta::worst_slack_cmd min] >= $eco_hold_margin * 1e-12 && [sta::worst_slack_
 }
 
 # HOLD BY THRESHOLD VOLTAGE
-# An RVT buffer or inverter has the footprint and pins of its LVT twin and is slower, so
+# Hold is checked at both corners, since the slow one can hold the worst path too (r10:
+# +1.9 ps at SS against +6.9 ps at FF). An RVT buffer or inverter has the footprint and pins of its LVT twin and is slower, so
 # a swap on a hold path mends hold without moving a cell or touching a wire. On each
 # path below the margin, the unswapped buffer nearest the endpoint is swapped, a round
 # at a time. A swap that takes setup below its margin, or lower than it was, is taken
@@ -45,7 +46,7 @@ set swapped [dict create]
 set reverted 0
 for {set round 0} {$round < 12} {incr round} {
   set candidates {}
-  foreach end [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 \
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $eco_hold_margin] {
     set cells {}
     foreach point [lreverse [get_property $end points]] {
@@ -89,6 +90,9 @@ timing_summary "rvt"
 
 if {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  if {$swaps == 0} {
+    pass_on "hold below its margin but met, with no buffer to swap on the paths below the margin"
+  }
   pass_on_swapped
 }
 
