@@ -7,7 +7,7 @@ proc timing_summary {label} {
   set report [open $stage_dir/eco.rpt a]
   set slew_pins [sta::max_slew_violation_count]
   set cap_pins [sta::max_capacitance_violation_count]
-  puts $report [format "%-7s setup %8.1f ps (SS)  hold %8.1f ps (FF)  slew misses %4d  capacitance misses %4d" $label \
+  puts $report [format "%-7s setup %8.1f ps (SS)  hold %8.1f ps (SS and FF)  slew misses %4d  capacitance misses %4d" $label \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
     $slew_pins $cap_pins]
   close $report
