@@ -230,6 +230,50 @@ requirement. A record below explains each run that decided something.
      - not run
      - 10,225
      - 67,540
+   * - r10
+     - 9c8b042
+     - 4
+     - global route
+     - +13.3
+     - 0
+     - +14.9
+     - 0
+     - not run
+     - 10,254
+     - 67,936
+   * - r10
+     - 9c8b042
+     - 4
+     - detailed route
+     - +36.8
+     - 0
+     - +1.9
+     - 0
+     - 0 (router)
+     - 10,254
+     - 67,936
+   * - r10
+     - 84ab76a
+     - 4
+     - ECO and final
+     - +36.8
+     - 0
+     - +5.2
+     - 0
+     - 0 (router)
+     - 10,254
+     - 67,936
+   * - r11
+     - 8a143b3
+     - 4
+     - synthesis with the hierarchy kept
+     -
+     -
+     -
+     -
+     -
+     - 8,930
+     - 66,378
 
 r06a and r06b are trials of the r06 settings in a scratch build folder, before
 the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
@@ -264,6 +308,18 @@ stages through scan insertion. It carries 4,469 hold buffers after global route
 against r07's 13,107 (runs/r07_r09_scan_order.rst). The flow holds the change
 from the commit that records r09. r09 has not been routed in detail.
 
+r10 is the current flow from global route on, in a scratch build folder that
+held r09's stages through the clock tree, whose inputs equal the current
+flow's: ``make final`` with those stages given as old files, global and
+detailed route at commit 9c8b042 (8 and 12 threads), and the ECO, fill and
+final stages at commit 84ab76a. Its sign-off run and own checks are in
+runs/r10_closure.rst. From r10 on, the hold figure is the worst of both
+corners; r10's worst after detailed route was at SS.
+
+r11 is ``make report-unit-size`` of commit 8a143b3: synthesis with the
+hierarchy kept, for the cells of each unit (specification, Size). Its cell
+area excludes the eight macros at their Liberty area (687.97 um2 each).
+
 Cell areas include tap and end cap cells after placement and exclude the eight
 macros (5,617.9 um2). The sign-off command's cell area of r08 is 86.7 um2 below
 the flow's figure for the same cells, about the area of the taps and end caps,
@@ -284,3 +340,7 @@ Records
   the own checks on r08.
 - r07_r09_scan_order.rst: hold buffers by the pins that they delay, and the
   scan order by clock gate (r09).
+- r08_views_power.rst: the hand-off views of r08 read back against the
+  block's own timing, and its power at TT, SS and FF.
+- r10_closure.rst: the hold margin at global route, the routing layers, the
+  router's time per pass, the swap ECO and the sign-off run of r10.
