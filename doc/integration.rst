@@ -32,9 +32,9 @@ Clocks and resets
 -----------------
 
 - ``clk`` must be 1.0625 GHz or slower with the specification's uncertainty.
-  The tree inside the slice has about 425 ps of insertion delay at SS, and the
-  Liberty views carry it, so the chip's tree must balance the slice's clock pin
-  against the deinterleaver's and the deframer's registers.
+  The tree inside the slice has about 445 ps of insertion delay at SS (r10),
+  and the Liberty views carry it, so the chip's tree must balance the slice's
+  clock pin against the deinterleaver's and the deframer's registers.
 - ``pclk`` is asynchronous to ``clk``. Nothing in the chip may assume a phase
   between them.
 - ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously, and
@@ -67,16 +67,16 @@ handed over and is updated with each closing run.
 ====================  ========================================  ======  ===========  ===
 file                  content                                   corner  mode         run
 ====================  ========================================  ======  ===========  ===
-pcd_slice.gds         layout, the banks as empty cells          all     all          r08
-pcd_slice.lef         abstract with pins and obstructions       all     all          r08
-pcd_slice.v           gate-level netlist without fill and taps  all     all          r08
-pcd_slice.ss.lib      timing view                               SS      func         r08
-pcd_slice.ff.lib      timing view                               FF      func         r08
-pcd_slice.ss.spef     parasitics                                SS      all          r08
-pcd_slice.ff.spef     parasitics                                FF      all          r08
-pcd_slice.func.sdc    constraints                               all     func         r08
-pcd_slice.shift.sdc   constraints                               all     shift        r08
-pcd_slice.derate.sdc  on-chip variation and the banks' derate   all     func, shift  r08
+pcd_slice.gds         layout, the banks as empty cells          all     all          r10
+pcd_slice.lef         abstract with pins and obstructions       all     all          r10
+pcd_slice.v           gate-level netlist without fill and taps  all     all          r10
+pcd_slice.ss.lib      timing view                               SS      func         r10
+pcd_slice.ff.lib      timing view                               FF      func         r10
+pcd_slice.ss.spef     parasitics                                SS      all          r10
+pcd_slice.ff.spef     parasitics                                FF      all          r10
+pcd_slice.func.sdc    constraints                               all     func         r10
+pcd_slice.shift.sdc   constraints                               all     shift        r10
+pcd_slice.derate.sdc  on-chip variation and the banks' derate   all     func, shift  r10
 ====================  ========================================  ======  ===========  ===
 
 SS is 0.63 V at 100 C and FF 0.77 V at 0 C. ASAP7 has one set of extraction
@@ -107,8 +107,8 @@ insertion delay as clock-tree path arcs. At SS these run from 319.5 to
 The views leave out:
 
 - the derates. The 5% on cells and nets and the banks' 10% must be applied to
-  the slice's arcs at the top. In r08 they move the port figures below by up
-  to 28.0 ps at SS and 16.3 ps at FF.
+  the slice's arcs at the top. In r10 they move the port figures below by up
+  to 31.0 ps at SS and 18.1 ps at FF.
 - the banks' own corners. ``fakeram_256x64`` has a typical view only, so
   every view and the block's own timing take the banks at TT. No port path
   passes through a bank (r08), so the arcs hold no bank delay.
@@ -135,28 +135,27 @@ the clock edge at the clock port: for an input the latest and earliest
 arrival at the pin that still meet setup and hold, for an output its latest
 and earliest arrival. A view passes when every port is within 8 ps, the
 early output figures being shown only. The worst port of each group, as the
-view less the block, in ps (r08):
+view less the block, in ps (r10):
 
 ====================  =====  =====  ===========  ===========
 group                 SS     FF     derates, SS  derates, FF
 ====================  =====  =====  ===========  ===========
-``in_data`` setup     +4.3   +4.0   -26.8        -15.8
-``in_data`` hold      +3.5   +3.9   +27.9        +16.3
-``out_data`` late     +26.7  +14.6  +28.0        +15.9
-``out_data`` early    +48.9  +27.8  -26.4        -15.2
-``apb_pwdata`` setup  -0.9   +0.3   -13.3        -7.4
-``apb_pwdata`` hold   -2.8   -0.7   +11.2        +6.2
-``apb_prdata`` late   +8.1   +4.3   +13.5        +7.4
-``apb_prdata`` early  +21.8  +11.7  -12.6        -7.0
+``in_data`` setup     +6.1   +4.9   -30.5        -17.5
+``in_data`` hold      +5.2   +4.8   +31.0        +18.1
+``out_data`` late     +0.5   +2.1   +28.1        +16.0
+``out_data`` early    +27.5  +15.7  -26.5        -15.3
+``apb_pwdata`` setup  -0.8   +0.4   -13.3        -7.3
+``apb_pwdata`` hold   -2.7   -0.7   +11.2        +6.2
+``apb_prdata`` late   -6.8   -3.2   +13.4        +7.3
+``apb_prdata`` early  +9.5   +4.7   -12.5        -7.0
 ====================  =====  =====  ===========  ===========
 
-The r08 views fail the check at both corners, because their output tables
-count the constraints' output load twice (20 fF on ``out_*``, 10 fF on the
-APB outputs). Until a run writes them with the loads held off, the late
-``out_data`` arrival at the top is pessimistic by up to 26.7 ps at SS and
-14.6 ps at FF. Views written that way from r08's database agree within 6.9 ps,
-and their early outputs still come up to 26.1 ps late at SS and 15.0 ps at FF
-(run record "Hand-off views and power by corner (r08)").
+Both views pass. The flow writes them with the constraints' output loads held
+off, since ``write_timing_model`` counted those loads again over its output
+tables. r08's views, written before that change, were late on ``out_data`` by
+up to 26.7 ps at SS and failed (run record "Hand-off views and power by corner
+(r08)"). The early outputs come up to 27.5 ps late at SS and 15.7 ps at FF,
+because each output has one table, from its latest path.
 
 Bank macro layout
 -----------------

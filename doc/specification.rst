@@ -400,21 +400,21 @@ from BUFx2 to the same arrival at SS (flow/cts_gates.tcl, flow/cts_chains.tcl).
 The region gates' clock pins then sit three tree buffers below the port, at
 162 to 197 ps at SS (r07).
 
-The insertion delay to the registers is about 430 ps at SS (431.3 ps in r08),
-nearly half the period. The deepest branch sets it. From the port, three tree
-buffers cross the die to a region gate, two or three levels spread the gated
-clock over the region (an engine with its port holds about 2,400 flops), and a
-local gate with two more levels reaches clusters of at most 20 flops. That is
-about eleven cells of 30 to 40 ps each at SS. The delay chains add nothing to
-this branch. They only bring the shallower ones (the free-running flops, the
-macros and the gates with few flops) to the same arrival. Without them the
-skew between those branches would appear on every path that crosses them and
-would be repaired with hold buffers. A shorter tree would need shallower gated
-branches, for example a copy of each local gate for every leaf cluster, so that
-the local gate itself drives its cluster. We have not tried that structure.
-The 5% derate applies to the unshared part of each launch and capture path,
-which for paths between regions is most of the tree, so each such path pays
-about 35 ps of setup at SS and 15 to 20 ps of hold at FF for the depth.
+The insertion delay to the registers is about 440 ps at SS (431.3 ps in r08,
+444.9 ps in r10), nearly half the period. The deepest branch sets it. From the
+port, three tree buffers cross the die to a region gate, two or three levels
+spread the gated clock over the region (an engine with its port holds about
+2,400 flops), and a local gate with two more levels reaches clusters of at most
+20 flops. That is about eleven cells of 30 to 40 ps each at SS. The delay
+chains serve mostly to bring the shallower branches (the free-running flops,
+the macros and the gates with few flops) to the same arrival. Without them the skew between those branches would appear on every
+path that crosses them and would be repaired with hold buffers. A shorter tree
+would need shallower gated branches, for example a copy of each local gate for
+every leaf cluster, so that the local gate itself drives its cluster. We have
+not tried that structure. The 5% derate applies to the unshared part of each
+launch and capture path, which for paths between regions is most of the tree,
+so each such path pays about 35 ps of setup at SS and 15 to 20 ps of hold at FF
+for the depth.
 
 The requirements bound the standard cells' idle power at 15% of full load. We
 judge it at TT, the corner of sign-off's power figure. At SS and 100 C the

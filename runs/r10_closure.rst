@@ -222,6 +222,11 @@ The floorplan check's growth by class on r10::
 Every class lies within its line of the budget in the specification (Outline).
 Hold takes 1.16 points against the 1.27 budgeted for the 15 ps margin.
 
+Each own check then failed on its bad input (``make own-checks-bad``). The new
+growth case, 3% of the core in added buffers, failed as it must::
+
+    growth PASS failed on its bad input: CHECK FAIL floorplan: 1 items failed, first: FAIL  utilization 54.9% on this layout, growth 8.96 points within the budget of 6.20 points
+
 Liberty views
 -------------
 
