@@ -97,7 +97,9 @@ set scan_band 5.4                     ;# snake band height, twenty rows
 set sync_first_stage {*stage1*}           ;# pcd_sync first stage, by register name
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the placer packed the logic into the core's middle and the router's first
+# pass took 7.1 h of CPU (r10). At 0.50 it took 5.3 h (r12) for 0.2 points of utilization.
+set place_density 0.50
 set max_threads 8
 
 # CLOCK TREE
