@@ -1,13 +1,13 @@
 Design review
 =============
 
-The design review read the plan against the requirements in three passes, one
-for ordinary operation, one for limits, errors and mode changes, and one for the
-budgets. Each pass worked concrete cases through the plan, and a second round
-worked six more cases through the crossings, the frame schedule and the stop
-rules. Each finding below is fixed in the specification, and the last column
-names the test or run that shows it. Bench runs are named as in the testbench
-description (tb/README.rst), and runs/ holds the physical runs.
+The design review read the design against the requirements in three passes,
+one for ordinary operation, one for limits, errors and mode changes, and one for
+the budgets. Each pass worked concrete cases through the design, and a second
+round worked six more cases through the crossings, the frame schedule and the
+stop rules. Each finding is fixed in the specification, and the last column of
+its table names the test or run that shows it. Bench runs are named as in the
+testbench description, and runs/ holds the physical runs.
 
 First round
 -----------

@@ -1,9 +1,9 @@
 Langkawi-PCD slice interface
 ============================
 
-This is what the slice shows at its ports and registers. Together with the
-code and decoding rules of the slice specification (doc/specification.rst) it
-is enough to build a model or a testbench.
+This document gives the behaviour of the slice at its ports and registers.
+Together with the code and decoding rules of the slice specification, it is
+enough to build a model or a testbench.
 
 Ports
 -----
@@ -38,7 +38,7 @@ port               dir  width  edge    function
 ``scan_out``       out  9      north   chain outputs
 =================  ===  =====  ======  ====================================================
 
-Every ``in_``, ``out_`` and ``apb_`` port is registered at the boundary. The
+All ``in_``, ``out_`` and ``apb_`` ports are registered at the boundary. The
 ingress inputs have 376 ps of input delay on ``clk`` and the egress outputs
 470 ps of output delay. The APB ports have 2.0 ns each way on ``pclk``.
 
@@ -47,27 +47,28 @@ Ingress
 
 A frame is 2,048 beats on consecutive cycles with ``in_valid`` high and
 ``in_sof`` high on the first beat only. Tile and bit order are given in the
-slice specification: beat 2 (32 i + j) + h carries tile (i, j), tile rows 4 h
+slice specification. Beat 2 (32 i + j) + h carries tile (i, j), tile rows 4 h
 to 4 h + 3, with ``in_data[8 r + c]`` = tile row 4 h + r, tile column c.
 
 A start of frame is accepted when the slice is out of reset, its configuration
 has been loaded, and the enable in the ``clk`` shadow is set at that edge.
-Otherwise that frame is ignored beat by beat, and so are its later beats. A
-frame is broken, dropped, never emitted and counted in FRAMING_ERRORS when
-``in_valid`` is low on any of its 2,048 cycles or ``in_sof`` comes with any of its
-beats after the first. A start of frame inside a frame breaks that frame and
-is itself the start of the next one. Beats with ``in_valid`` high outside a frame
-and without ``in_sof`` are ignored and not counted.
+Otherwise the start of frame is ignored, and so are the later beats of that
+frame. A frame is broken when ``in_valid`` is low on any of its 2,048 cycles or
+``in_sof`` comes with any of its beats after the first. A broken frame is
+dropped without being emitted and is counted in FRAMING_ERRORS. A start of
+frame inside a frame breaks that frame and is itself the start of the next one.
+Beats with ``in_valid`` high outside a frame and without ``in_sof`` are ignored
+and not counted.
 
 Egress
 ------
 
-An accepted frame that is not broken leaves after exactly 4,100 cycles: if its
-start of frame is sampled at edge n, ``out_sof`` is sampled by the receiver at
-edge n + 4100, and ``out_valid`` stays high for the 2,048 beats of the frame, in
-the order and format of ingress. Back-to-back frames leave back to back.
-``out_status`` changes only together with ``out_sof`` and holds until the next
-``out_sof``. After ``rst_n`` all egress outputs are zero.
+An accepted frame that is not broken leaves 4,100 cycles after its start of
+frame. If its start of frame is sampled at edge n, ``out_sof`` is sampled by the
+receiver at edge n + 4100, and ``out_valid`` stays high for the 2,048 beats of the
+frame, in the order and format of ingress. Back-to-back frames leave back to
+back. ``out_status`` changes only together with ``out_sof`` and holds until the
+next ``out_sof``. After ``rst_n`` all egress outputs are zero.
 
 Status word
 -----------
@@ -105,12 +106,13 @@ addr     name             access  fields
 ITER_LIMIT is the iteration limit in full iterations. A write of 0 stores 1,
 because a frame needs a pass in each direction before it can converge.
 RETRY_LIMIT is the stall breaker's retry count. The counters are 32 bits and
-wrap. They count in the ``clk`` domain, FRAMES, UNCORRECTABLE and CORRECTED_BITS
-at the ``out_sof`` of each frame and FRAMING_ERRORS when a frame breaks.
+wrap. They count in the ``clk`` domain. FRAMES, UNCORRECTABLE and CORRECTED_BITS
+count at the ``out_sof`` of each frame, and FRAMING_ERRORS counts when a frame
+breaks.
 
 A write uses only the byte lanes that ``apb_pstrb`` enables. An access ends with
 ``apb_pslverr`` for an address above 0x01C, a write to a read-only register,
-and an access to SNAPSHOT or a counter while the ``clk`` domain is seen in
+or an access to SNAPSHOT or a counter while the ``clk`` domain is seen in
 reset. A failed read returns zero and a failed write changes nothing.
 ``apb_pprot`` is ignored.
 
@@ -136,23 +138,23 @@ counter event during a snapshot            the four snapshots hold the counts of
                                            event in the cycle of the copy is counted in the next snapshot
 configuration update and start of frame    the frame takes the whole shadow as it was before the update
 on the same ``clk`` edge
-ENABLE cleared while frames are in flight  every frame already accepted is decoded and emitted, and every
-                                           later start of frame is ignored until ENABLE is set again
+ENABLE cleared while frames are in flight  frames already accepted are decoded and emitted, and later
+                                           starts of frame are ignored until ENABLE is set again
 ``rst_n`` during a configuration update    the request is dropped, the snapshots read zero, and after the
 or a snapshot                              reset the shadow is reloaded with CONFIG
 ``presetn`` during a configuration update  the shadow keeps the configuration it had or takes the one
                                            written, never another, and which one is free
 ``presetn`` during a snapshot              the snapshots keep the last snapshot or take the new copy, all
                                            four alike, and which one is free
-ingress, egress, write-back and stall-     never meet: the bank wheel gives ingress phase 0, egress phase 8
-breaker flips on one bank                  and the decoder the other 14, and a decoder slot carries one
-                                           read, one write or one flip access
+ingress, egress, write-back and stall-     never meet, because the bank wheel gives ingress phase 0, egress
+breaker flips on one bank                  phase 8 and the decoder the other 14, and a decoder slot carries
+                                           one read, one write or one flip access
 =========================================  ================================================================
 
-A request that the ``clk`` side has taken stays taken, so a reset that comes
+A request that the ``clk`` side has taken stays taken. A reset that comes
 later in the same transfer cannot undo it. A stall-breaker flip reads its word
 in one decoder slot and writes it two slots later, and an ingress write or an
-egress read of the same bank can fall between the two. Each keeps its own data,
+egress read of the same bank can fall between the two. Each keeps its data,
 because the flip holds the word it read.
 
 Resets
@@ -173,18 +175,19 @@ alone         Egress outputs go to zero. Counters, snapshots, the shadow and the
 ``presetn``   The APB registers return to reset values, and pending requests that the
 alone         ``clk`` side has not taken are dropped. ``apb_pready`` is low until the
               reset has been released through its synchronizer, so an access in that
-              time waits. The ``clk`` domain keeps its shadow and active set and goes on
-              decoding, so CONFIG then reads back reset values that are not in use until
-              CONFIG is written.
+              time waits. The ``clk`` domain keeps its shadow and active set and goes
+              on decoding. CONFIG then reads back reset values, which are not in use
+              until CONFIG is written.
 both          Everything returns to reset values.
 ============  ===========================================================================
 
 No port takes a transfer while the logic behind it is in reset. Ingress ignores
-every beat during ``rst_n``, SNAPSHOT and counter accesses end with
+all beats during ``rst_n``, SNAPSHOT and counter accesses end with
 ``apb_pslverr`` while the APB side sees ``rst_n``, and ``apb_pready`` stays low
 through ``presetn``. The APB side sees ``rst_n`` from the third ``pclk`` edge after
-the fall at the latest and until at least the second ``pclk`` edge after the rise,
-so an access in the first ``pclk`` cycle after the rise still sees the reset.
+the fall at the latest and until at least the second ``pclk`` edge after the rise.
+An access in the first ``pclk`` cycle after the rise therefore still sees the
+reset.
 
 After ``rst_n`` rises, a start of frame in the first two cycles is ignored, since
 the domain is still in reset. One that comes 64 cycles or more after the rise

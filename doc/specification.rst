@@ -407,14 +407,38 @@ spread the gated clock over the region (an engine with its port holds about
 2,400 flops), and a local gate with two more levels reaches clusters of at most
 20 flops. That is about eleven cells of 30 to 40 ps each at SS. The delay
 chains serve mostly to bring the shallower branches (the free-running flops,
-the macros and the gates with few flops) to the same arrival. Without them the skew between those branches would appear on every
-path that crosses them and would be repaired with hold buffers. A shorter tree
-would need shallower gated branches, for example a copy of each local gate for
-every leaf cluster, so that the local gate itself drives its cluster. We have
-not tried that structure. The 5% derate applies to the unshared part of each
-launch and capture path, which for paths between regions is most of the tree,
-so each such path pays about 35 ps of setup at SS and 15 to 20 ps of hold at FF
-for the depth.
+the macros and the gates with few flops) to the same arrival. Without them the
+skew between those branches would appear on every path that crosses them and
+would be repaired with hold buffers. The 5% derate applies to the unshared part
+of each launch and capture path, which for paths between regions is most of the
+tree, so each such path pays about 35 ps of setup at SS and 15 to 20 ps of hold
+at FF for the depth.
+
+A shorter tree would need shallower gated branches, for example a copy of each
+local gate for every leaf cluster, so that the local gate itself drives its
+cluster. Trial r14 split each of the 154 local gates with more than 20 flops
+into one gate a leaf cluster (532 copies) before the tree was built. The tree
+builder still built a tree under every copy and balanced the copies against
+each other, so the branches did not get shallower:
+
+==============================  =======  ========
+after the tree (SS)             r13      r14
+==============================  =======  ========
+mean register arrival (ps)      417.8    429.4
+latest register arrival (ps)    514.3    533.1
+port registers off the mean     44.2     56.6
+clock buffers                   2,028    2,779
+clock gates                     233      765
+hold buffers                    4,975    6,256
+setup WNS (ps)                  +28.3    +8.9
+utilization                     52.0%    53.5%
+==============================  =======  ========
+
+The port registers' offset is then over the 47 ps of port skew that sign-off
+allows, so the structure was not taken to global route and its idle power
+was not measured. Leaving the copies'
+nets out of the tree builder would remove their buffers, but the builder then
+does not balance those branches at all.
 
 The requirements bound the standard cells' idle power at 15% of full load. We
 judge it at TT, the corner of sign-off's power figure. At SS and 100 C the
