@@ -8,8 +8,14 @@ foreach corner {ss ff} {
 }
 
 # FILLER CELLS
-# Every free site of every row is filled, beside the taps and end caps.
-filler_placement $fill_cells
+# Every free site of every row is filled, beside the taps and end caps. The placer
+# fills a gap with fillers of its neighbour's implant, so the RVT cells of the ECO need
+# the RVT fillers (DPL-0050 in r13 without them).
+set fillers $fill_cells
+if {[has_rvt]} {
+  lappend fillers FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $stage_dir/placement.rpt
 

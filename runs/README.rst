@@ -274,6 +274,50 @@ requirement. A record below explains each run that decided something.
      -
      - 8,930
      - 66,378
+   * - r12
+     - dad71ae
+     - 4
+     - global placement
+     - +59.2
+     - 0
+     - -14.4
+     - not run
+     - not run
+     - 9,290
+     - 61,079
+   * - r12
+     - dad71ae
+     - 4
+     - clock tree
+     - +28.3
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 10,267
+     - 68,086
+   * - r12
+     - dad71ae
+     - 4
+     - global route
+     - +18.7
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 10,297
+     - 68,508
+   * - r14
+     - 0b8f15f
+     - 4
+     - clock tree, local gates copied
+     - +8.9
+     - 0
+     - +10.1
+     - not run
+     - not run
+     - 10,746
+     - 70,652
 
 r06a and r06b are trials of the r06 settings in a scratch build folder, before
 the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
@@ -319,6 +363,21 @@ corners; r10's worst after detailed route was at SS.
 r11 is ``make report-unit-size`` of commit 8a143b3: synthesis with the
 hierarchy kept, for the cells of each unit (specification, Size). Its cell
 area excludes the eight macros at their Liberty area (687.97 um2 each).
+
+r12 is ``make drt`` of commit dad71ae in a fresh clone with an empty build
+folder, with the placement density set to 0.50 in place of 0.60 by an
+overrides file. Its router's first pass took 5:18 hours of CPU against 7:06 in
+r10. The working session ended in the router's second pass, so r12 has no
+routed layout. The flow holds the density from commit 0b8f15f, and r13 repeats
+r12's stages through global route with identical reports.
+
+r13 is the release run: ``make signoff`` of commit 0b8f15f in the main
+checkout, with an empty build folder (runs/r13_release.rst).
+
+r14 is a trial of the clock tree on r13's detailed placement (r12's database,
+which is byte for byte the same), in a scratch build folder,
+with each local gate copied for every cluster of 20 flops before the tree was
+built (specification, Clock gating). It was judged at the tree and not routed.
 
 Cell areas include tap and end cap cells after placement and exclude the eight
 macros (5,617.9 um2). The sign-off command's cell area of r08 is 86.7 um2 below
