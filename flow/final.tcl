@@ -45,7 +45,11 @@ save_picture final
 write_def $stage_dir/$top.def
 
 # NETLIST AND ABSTRACT
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $stage_dir/$top.v
+set fillers $fill_cells
+if {[has_rvt]} {
+  lappend fillers FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+}
+write_verilog -remove_cells [concat $fillers $tap_cell] $stage_dir/$top.v
 write_abstract_lef -bloat_occupied_layers $stage_dir/$top.lef
 
 # GDS
