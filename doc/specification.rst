@@ -88,17 +88,17 @@ for bit, including the number of passes reached in the window.
 Costs and budget
 ~~~~~~~~~~~~~~~~
 
-================================  ========  ============================================
-quantity                          value     meaning
-================================  ========  ============================================
-B                                 1,740     decoder slots for one frame
-R                                 256       group reads in one pass (128 with 8 engines)
-W                                 0 to 128  groups written back in one pass
-D                                 24        drain slots at the end of every pass
-pass cost                         R + W + D exact, padded with idle slots
-worst-case pass                   R+128+D   408 (280 with 8 engines)
-stall-breaker cost                3 n       n crossing bits, one read, one idle and one write slot each
-================================  ========  ============================================
+================================  ==========  ============================================
+quantity                          value       meaning
+================================  ==========  ============================================
+B                                 1,740       decoder slots for one frame
+R                                 256         group reads in one pass (128 with 8 engines)
+W                                 0 to 128    groups written back in one pass
+D                                 24          drain slots at the end of every pass
+pass cost                         R + W + D   exact, padded with idle slots
+worst-case pass                   R+128+D     408 (280 with 8 engines)
+stall-breaker cost                3 n         n crossing bits, one read, one idle and one write slot each
+================================  ==========  ============================================
 
 A group is eight tiles along a tile row (row pass) or a tile column (column
 pass). A group is written back once in a pass, as whole words, if any of its
@@ -400,12 +400,12 @@ from BUFx2 to the same arrival at SS (flow/cts_gates.tcl, flow/cts_chains.tcl).
 The region gates' clock pins then sit three tree buffers below the port, at
 162 to 197 ps at SS (r07).
 
-The insertion delay to the registers is about 440 ps at SS (431.3 ps in r08,
-444.9 ps in r10), nearly half the period. The deepest branch sets it. From the
-port, three tree buffers cross the die to a region gate, two or three levels
-spread the gated clock over the region (an engine with its port holds about
-2,400 flops), and a local gate with two more levels reaches clusters of at most
-20 flops. That is about eleven cells of 30 to 40 ps each at SS. The delay
+The insertion delay to the registers is 430 to 460 ps at SS (431.3 ps in r08,
+444.9 ps in r10, 456.5 ps in r13), nearly half the period. The deepest branch
+sets it. From the port, three tree buffers cross the die to a region gate, two
+or three levels spread the gated clock over the region (an engine with its
+port holds about 2,400 flops), and a local gate with two more levels reaches
+clusters of at most 20 flops. That is about eleven cells of 30 to 40 ps each at SS. The delay
 chains serve mostly to bring the shallower branches (the free-running flops,
 the macros and the gates with few flops) to the same arrival. Without them the
 skew between those branches would appear on every path that crosses them and

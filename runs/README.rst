@@ -307,6 +307,61 @@ requirement. A record below explains each run that decided something.
      - not run
      - 10,297
      - 68,508
+   * - r13
+     - 0b8f15f
+     - 4
+     - detailed placement
+     - +58.5
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 9,290
+     - 61,079
+   * - r13
+     - 0b8f15f
+     - 4
+     - clock tree
+     - +28.3
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 10,267
+     - 68,086
+   * - r13
+     - 0b8f15f
+     - 4
+     - global route
+     - +18.7
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 10,297
+     - 68,508
+   * - r13
+     - 0b8f15f
+     - 4
+     - detailed route
+     - +22.7
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 10,297
+     - 68,508
+   * - r13
+     - 795f9ea
+     - 4
+     - ECO and final
+     - +22.7
+     - 0
+     - +5.5
+     - 0
+     - 0 (router)
+     - 10,297
+     - 68,508
    * - r14
      - 0b8f15f
      - 4
@@ -371,8 +426,12 @@ r10. The working session ended in the router's second pass, so r12 has no
 routed layout. The flow holds the density from commit 0b8f15f, and r13 repeats
 r12's stages through global route with identical reports.
 
-r13 is the release run: ``make signoff`` of commit 0b8f15f in the main
-checkout, with an empty build folder (runs/r13_release.rst).
+r13 is ``make signoff`` of commit 0b8f15f in the main checkout, with an empty
+build folder and the locked limits compared. The fill stage stopped on a
+missing RVT filler, and the run resumed at commit 795f9ea from the fill stage,
+since the stamps of every earlier stage matched. The final netlist was written
+again at commit 8ed1f3e for the own checks (runs/r13_release.rst).
+runs/signoff.csv is r13's record.
 
 r14 is a trial of the clock tree on r13's detailed placement (r12's database,
 which is byte for byte the same), in a scratch build folder,
@@ -403,3 +462,5 @@ Records
   block's own timing, and its power at TT, SS and FF.
 - r10_closure.rst: the hold margin at global route, the routing layers, the
   router's time per pass, the swap ECO and the sign-off run of r10.
+- r13_release.rst: the placement density, the stage times from an empty build
+  folder, the fill stop, and the sign-off run and own checks of r13.
