@@ -32,7 +32,7 @@ Clocks and resets
 -----------------
 
 - ``clk`` must be 1.0625 GHz or slower with the specification's uncertainty.
-  The tree inside the slice has about 457 ps of insertion delay at SS (r13),
+  The tree inside the slice has about 457 ps of insertion delay at SS (r16),
   and the Liberty views carry it, so the chip's tree must balance the slice's
   clock pin against the deinterleaver's and the deframer's registers.
 - ``pclk`` is asynchronous to ``clk``. Nothing in the chip may assume a phase
@@ -67,16 +67,16 @@ handed over and is updated with each closing run.
 ====================  ========================================  ======  ===========  ===
 file                  content                                   corner  mode         run
 ====================  ========================================  ======  ===========  ===
-pcd_slice.gds         layout, the banks as empty cells          all     all          r13
-pcd_slice.lef         abstract with pins and obstructions       all     all          r13
-pcd_slice.v           gate-level netlist without fill and taps  all     all          r13
-pcd_slice.ss.lib      timing view                               SS      func         r13
-pcd_slice.ff.lib      timing view                               FF      func         r13
-pcd_slice.ss.spef     parasitics                                SS      all          r13
-pcd_slice.ff.spef     parasitics                                FF      all          r13
-pcd_slice.func.sdc    constraints                               all     func         r13
-pcd_slice.shift.sdc   constraints                               all     shift        r13
-pcd_slice.derate.sdc  on-chip variation and the banks' derate   all     func, shift  r13
+pcd_slice.gds         layout, the banks as empty cells          all     all          r16
+pcd_slice.lef         abstract with pins and obstructions       all     all          r16
+pcd_slice.v           gate-level netlist without fill and taps  all     all          r16
+pcd_slice.ss.lib      timing view                               SS      func         r16
+pcd_slice.ff.lib      timing view                               FF      func         r16
+pcd_slice.ss.spef     parasitics                                SS      all          r16
+pcd_slice.ff.spef     parasitics                                FF      all          r16
+pcd_slice.func.sdc    constraints                               all     func         r16
+pcd_slice.shift.sdc   constraints                               all     shift        r16
+pcd_slice.derate.sdc  on-chip variation and the banks' derate   all     func, shift  r16
 ====================  ========================================  ======  ===========  ===
 
 SS is 0.63 V at 100 C and FF 0.77 V at 0 C. ASAP7 has one set of extraction
@@ -92,7 +92,7 @@ slice's straps there.
 The constraints take their port budgets from the mean clock arrival through
 ``at_mean_arrival``, a procedure of the sign-off tool that they source. A top
 without that tool must give the budgets against the mean arrivals themselves,
-403 ps for ``clk`` and 123 ps for ``pclk`` at SS (r13, sign-off).
+403 ps for ``clk`` and 123 ps for ``pclk`` at SS (r16, sign-off).
 
 Timing views
 ------------
@@ -107,7 +107,7 @@ insertion delay as clock-tree path arcs. At SS these run from 319.5 to
 The views leave out:
 
 - the derates. The 5% on cells and nets and the banks' 10% must be applied to
-  the slice's arcs at the top. In r13 they move the port figures below by up
+  the slice's arcs at the top. In r16 they move the port figures below by up
   to 28.1 ps at SS and 16.3 ps at FF.
 - the banks' own corners. ``fakeram_256x64`` has a typical view only, so
   every view and the block's own timing take the banks at TT. No port path
@@ -135,7 +135,7 @@ the clock edge at the clock port: for an input the latest and earliest
 arrival at the pin that still meet setup and hold, for an output its latest
 and earliest arrival. A view passes when every port is within 8 ps, the
 early output figures being shown only. The worst port of each group, as the
-view less the block, in ps (r13):
+view less the block, in ps (r16):
 
 ====================  =====  =====  ===========  ===========
 group                 SS     FF     derates, SS  derates, FF
@@ -189,7 +189,7 @@ clock running, no frames) and its ``workload`` run (sustained frames at an
 input error rate of 2e-3) on the final netlist, and reports power with the
 SPEF at TT, SS and FF. Standard-cell power is the total less the banks. The
 banks' view is typical only, so they draw the same at every corner. In mW
-(r13):
+(r16):
 
 ======  =====  =====  =====  ========  ========  ========  ===============
 corner  idle   idle   idle   workload  workload  workload  idle over
@@ -200,7 +200,7 @@ SS      2.43   1.03   3.46   11.58     13.69     25.27     **21.01%**
 FF      1.96   1.03   3.00   17.33     13.69     31.02     11.34%
 ======  =====  =====  =====  ========  ========  ========  ===============
 
-98.88% of the flops sit behind a clock gate (r13). The own power check judges
+98.88% of the flops sit behind a clock gate (r16). The own power check judges
 the ratio at TT. At SS and 100 C the cells' leakage raises the idle power
 (1.36 mW of leakage in r08), and the ratio exceeds the specification's 15%.
 
@@ -208,9 +208,9 @@ The requirements count 2.0 mW for each SRAM. The kit's model gives 1.71 mW a
 bank in the workload, 1.58 mW of it internal, and 0.13 mW of leakage in idle
 (r08). For the chip's grid a slice therefore draws its standard-cell power
 plus 16.0 mW for the eight banks: 29.1 mW at TT and 33.3 mW at FF in the
-workload (r13). The sign-off IR check adds the 2.0 mW to each bank's Liberty
+workload (r16). The sign-off IR check adds the 2.0 mW to each bank's Liberty
 power instead of replacing it, 1.64 plus 2.0 mW a bank in its own window of
 the workload, so it drew 41.16 mW at TT, 29.11 mW of it in the banks, and
-found 2.75% on VDD and 2.95% on VSS against the 3% (r08). In r13 it drew
+found 2.75% on VDD and 2.95% on VSS against the 3% (r08). In r16 it drew
 41.21 mW and found 2.77% and 2.97%. The drop at the requirement's figure alone
 was not computed.

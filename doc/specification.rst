@@ -440,6 +440,20 @@ was not measured. Leaving the copies'
 nets out of the tree builder would remove their buffers, but the builder then
 does not balance those branches at all.
 
+The chains are rebuilt to the arrival that the builder chose for their last
+stage, and that choice rests on the builder's own estimate of the subtree
+below. In r13 the free-running registers behind chain 12, among them the
+input registers of ``in_valid`` and ``in_sof``, came 33 ps after the mean of
+the ``clk`` registers, which is why those two fail the own clock check. Moving
+the two registers up their branch (trials r15 and r17) loaded the branch of
+``cfg_enable_q`` and cost 13 ps of setup at global route on its paths to the
+banks. Trial r18 instead sizes each chain on the mean arrival of the
+registers below it, within half a stage. It shortened 13 chains and lengthened
+four (119 BUFx2 against 136), cut the latest register arrival from 514.3 to
+480.0 ps at the tree, and read +21.1 ps of setup and +14.7 ps of hold at
+global route with r13's cell count (runs/r15_r18_port_registers.rst). It has
+not been routed, and release 1.0 carries r13's chains.
+
 The requirements bound the standard cells' idle power at 15% of full load. We
 judge it at TT, the corner of sign-off's power figure. At SS and 100 C the
 cells' leakage alone is about 1.4 mW, and the ratio is 21.6% there (r08).

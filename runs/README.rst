@@ -362,6 +362,61 @@ requirement. A record below explains each run that decided something.
      - 0 (router)
      - 10,297
      - 68,508
+   * - r16
+     - 51b7bf8
+     - 4
+     - detailed placement
+     - +58.5
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 9,290
+     - 61,079
+   * - r16
+     - 51b7bf8
+     - 4
+     - clock tree
+     - +28.3
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 10,267
+     - 68,086
+   * - r16
+     - 51b7bf8
+     - 4
+     - global route
+     - +18.7
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 10,297
+     - 68,508
+   * - r16
+     - 51b7bf8
+     - 4
+     - detailed route
+     - +22.7
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 10,297
+     - 68,508
+   * - r16
+     - 51b7bf8
+     - 4
+     - ECO and final
+     - +22.7
+     - 0
+     - +5.5
+     - 0
+     - 0 (router)
+     - 10,297
+     - 68,508
    * - r14
      - 0b8f15f
      - 4
@@ -373,6 +428,72 @@ requirement. A record below explains each run that decided something.
      - not run
      - 10,746
      - 70,652
+   * - r15
+     - 51b7bf8 (trial)
+     - 4
+     - clock tree, port registers moved (15 ps)
+     - +24.5
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 10,264
+     - 68,051
+   * - r15
+     - 51b7bf8 (trial)
+     - 4
+     - global route
+     - +5.3
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 10,296
+     - 68,494
+   * - r17
+     - 51b7bf8 (trial)
+     - 4
+     - clock tree, port registers moved (35 ps)
+     - +24.5
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 10,266
+     - 68,078
+   * - r17
+     - 51b7bf8 (trial)
+     - 4
+     - global route
+     - +5.9
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 10,301
+     - 68,563
+   * - r18
+     - 51b7bf8 (trial)
+     - 4
+     - clock tree, chains balanced on their registers
+     - +12.5
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 10,260
+     - 68,000
+   * - r18
+     - 51b7bf8 (trial)
+     - 4
+     - global route
+     - +21.1
+     - 0
+     - +14.7
+     - 0
+     - not run
+     - 10,297
+     - 68,507
 
 r06a and r06b are trials of the r06 settings in a scratch build folder, before
 the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
@@ -431,12 +552,23 @@ build folder and the locked limits compared. The fill stage stopped on a
 missing RVT filler, and the run resumed at commit 795f9ea from the fill stage,
 since the stamps of every earlier stage matched. The final netlist was written
 again at commit 8ed1f3e for the own checks (runs/r13_release.rst).
-runs/signoff.csv is r13's record.
+
+r16 is ``make signoff`` of commit 51b7bf8 in the main checkout, in one
+uninterrupted run from an empty build folder with the locked limits compared.
+It repeats r13 exactly and is the run of release 1.0 (runs/r16_release.rst).
+runs/signoff.csv is r16's record, which equals r13's.
 
 r14 is a trial of the clock tree on r13's detailed placement (r12's database,
 which is byte for byte the same), in a scratch build folder,
 with each local gate copied for every cluster of 20 flops before the tree was
 built (specification, Clock gating). It was judged at the tree and not routed.
+
+r15, r17 and r18 are trials of the clock tree stage on r13's detailed
+placement, in scratch build folders, taken to global route and not routed in
+detail (runs/r15_r18_port_registers.rst). r15 and r17 move the late port
+registers up their branch, with tolerances of 15 and 35 ps. r18 balances each
+delay chain on the mean arrival of the registers below it
+(runs/r18_chain_balance.patch).
 
 Cell areas include tap and end cap cells after placement and exclude the eight
 macros (5,617.9 um2). The sign-off command's cell area of r08 is 86.7 um2 below
@@ -464,3 +596,7 @@ Records
   router's time per pass, the swap ECO and the sign-off run of r10.
 - r13_release.rst: the placement density, the stage times from an empty build
   folder, the fill stop, and the sign-off run and own checks of r13.
+- r16_release.rst: the release run, its stage times, and its sign-off and own
+  checks against r13.
+- r15_r18_port_registers.rst: the late port registers, two ways of moving
+  them (r15, r17) and the delay chains balanced on their registers (r18).
