@@ -109,3 +109,13 @@ netlist and 6.10 of 6.2 points of growth, SLVT 0%, 98.88% of flops gated, bank
 read to engine 3 cycles, no unknown output after reset, nine scan chains of at
 most 1,545 flops, and idle power 12.00% of full load at TT (1.572 against
 13.099 mW). Each own check failed on its bad input.
+
+Views and power
+---------------
+
+``make views-check`` and ``make power-corners`` ran on r16's final layout
+after the verdict, each with its bad input, and gave r13's figures. The
+Liberty views agree with the block's own timing within 7.1 ps at SS and
+4.3 ps at FF. The bad power input failed at 100.00% at TT.(limit 8 ps), and the bad view failed at +216.3 ps. Idle power
+is 12.00% of full load for the standard cells at TT, 21.01% at SS and 11.34%
+at FF. The bad power input failed at 100.00% at TT.
