@@ -116,6 +116,6 @@ Views and power
 ``make views-check`` and ``make power-corners`` ran on r16's final layout
 after the verdict, each with its bad input, and gave r13's figures. The
 Liberty views agree with the block's own timing within 7.1 ps at SS and
-4.3 ps at FF. The bad power input failed at 100.00% at TT.(limit 8 ps), and the bad view failed at +216.3 ps. Idle power
+4.3 ps at FF (limit 8 ps), and the bad view failed at +216.3 ps. Idle power
 is 12.00% of full load for the standard cells at TT, 21.01% at SS and 11.34%
 at FF. The bad power input failed at 100.00% at TT.
