@@ -98,6 +98,7 @@ foreach chain $chains {
   }
 }
 set chain_report [open $stage_dir/delay_chains.rpt w]
+set rebuilt {}
 puts $chain_report [format "%-6s %-28s %6s %6s %9s %9s" chain "last stage" before after target final]
 set id 0
 foreach item [lsort -real -index 0 $targets] {
@@ -137,8 +138,101 @@ foreach item [lsort -real -index 0 $targets] {
   }
   puts $chain_report [format "%-6d %-28s %6d %6d %9.1f %9.1f" $id [$last getName] \
     [expr {[llength $chain] - 1}] $count $target $time]
+  lappend rebuilt [list $id $in_net $last $count $names $locations]
   incr id
 }
 puts $chain_report "chains rebuilt: $id"
+
+# SINK BALANCE
+# The builder sets a chain's target from its own estimate of the subtree below, which
+# can be a stage or two off: at r13 the 86 free-running registers behind chain 12 came
+# 33 ps after the mean of the clk registers, and with them the input registers of
+# in_valid and in_sof. Each chain, in order of arrival, gains or loses stages until the
+# mean arrival of the registers that it clocks is within half a stage of the mean of
+# their clock's registers.
+set register_pin [dict create]
+set registers_of_clock [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set clock [sta::get_name [lindex [get_property $pin clocks] 0]]
+  dict set register_pin [sta::sta_to_db_pin $pin] [list $clock $pin]
+  dict lappend registers_of_clock $clock $pin
+}
+
+proc clocked_registers {net} {
+  global register_pin
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[dict exists $register_pin $iterm]} {
+        lappend found [dict get $register_pin $iterm]
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![is_buffer $master] && ![string match ICG* [$master getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  lassign [spread $pins ss] count earliest mean latest
+  return $mean
+}
+
+puts $chain_report ""
+puts $chain_report [format "%-6s %-28s %6s %6s %9s %9s %9s" chain "last stage" before after registers offset final]
+foreach item $rebuilt {
+  lassign $item id in_net last count names locations
+  set found [clocked_registers [[$last findITerm Y] getNet]]
+  if {![llength $found]} continue
+  set clock [lindex $found 0 0]
+  set pins {}
+  foreach entry $found {
+    lappend pins [lindex $entry 1]
+  }
+  set reference [mean_arrival [dict get $registers_of_clock $clock]]
+  set offset [expr {[mean_arrival $pins] - $reference}]
+  set first_offset $offset
+  set first_count $count
+  set tried [dict create $count $offset]
+  while 1 {
+    set stage $clock_delay_stage_ps
+    if {$offset < -$stage / 2} {
+      set next [expr {$count + 1}]
+    } elseif {$offset > $stage / 2 && $count > 0} {
+      set next [expr {$count - 1}]
+    } else {
+      break
+    }
+    if {[dict exists $tried $next]} {
+      if {abs([dict get $tried $next]) < abs($offset)} {
+        remove_stages $names
+        set count $next
+        set names [build_stages $id $in_net $last $count $locations]
+        estimate_parasitics -placement
+        set offset [expr {[mean_arrival $pins] - $reference}]
+      }
+      break
+    }
+    remove_stages $names
+    set count $next
+    set names [build_stages $id $in_net $last $count $locations]
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $pins] - $reference}]
+    dict set tried $count $offset
+  }
+  puts $chain_report [format "%-6d %-28s %6d %6d %9d %9.1f %9.1f" $id [$last getName] \
+    $first_count $count [llength $pins] $first_offset $offset]
+}
 close $chain_report
 estimate_parasitics -placement
