@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] timing_extracted.tcl]
 
 # ECO ON THE ROUTED DATABASE, REPAIR
 # Detailed routing lengthens wires past the global-route estimate, so a few hold and
@@ -12,11 +13,8 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # own. With no miss, the routed database passes on unchanged.
 file delete -force $stage_dir/eco_pre.odb $stage_dir/eco.rpt
 load_stage drt
-set ::clock_tree_built 1
-load_timing
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/drt/$top.spef
-}
+load_libraries
+load_constraints [dict create ss $build/drt/$top.spef ff $build/drt/$top.spef]
 
 set block [ord::get_db_block]
 

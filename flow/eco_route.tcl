@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] timing_extracted.tcl]
 
 # ECO ON THE ROUTED DATABASE, DETAILED ROUTE
 # Called by eco_route.sh on the database that eco.tcl wrote before detailed routing.
@@ -7,8 +8,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # without wires, but it visits every region of the die, so a pass costs about what a
 # full route's first pass does (r08: half of it in 25.6 minutes).
 read_db $stage_dir/eco_pre.odb
-set ::clock_tree_built 1
-load_timing
+load_libraries
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
@@ -36,9 +36,7 @@ save_picture eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$top.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/$top.spef
-}
+load_constraints [dict create ss $stage_dir/$top.spef ff $stage_dir/$top.spef]
 check_constrained
 timing_summary after
 

@@ -1,11 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
+source [file join [file dirname [info script]] timing_extracted.tcl]
+
 load_stage eco
-set ::clock_tree_built 1
-load_timing
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco/$top.spef
-}
+load_libraries
+load_constraints [dict create ss $build/eco/$top.spef ff $build/eco/$top.spef]
 
 # FILLER CELLS
 # Every free site of every row is filled, beside the taps and end caps. The placer

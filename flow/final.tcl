@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing_extracted.tcl]
 
 # TIMING VIEW
 # Run once a corner, in a session of its own, after the main run below. With both corners
@@ -32,8 +33,7 @@ if {[info exists ::env(FLOW_VIEW_CORNER)]} {
 }
 
 load_stage fill
-set ::clock_tree_built 1
-load_timing
+load_libraries
 global_connect
 
 # DATABASE, PICTURE AND DEF
@@ -86,8 +86,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 foreach corner {ss ff} {
   write_spef $stage_dir/$top.$corner.spef
-  read_spef -corner $corner $stage_dir/$top.$corner.spef
 }
+load_constraints [dict create ss $stage_dir/$top.ss.spef ff $stage_dir/$top.ff.spef]
 check_constrained
 
 # report_stage estimates every net from placement, which would replace the extracted

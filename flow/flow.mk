@@ -103,7 +103,7 @@ $(eval $(call flow_stage,cts,$(FLOW_LEGAL_ODB),$(FLOW_SDC) flow/cts_gates.tcl fl
 $(eval $(call flow_stage,grt,$(FLOW_BUILD)/cts/$(FLOW_TOP).odb,$(FLOW_SDC) flow/settings_route.tcl))
 $(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC) flow/settings_route.tcl))
 # The ECO repairs in one session and routes in sessions of their own (eco_route.sh).
-FLOW_ECO = flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.sh flow/settings_route.tcl
+FLOW_ECO = flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.sh flow/settings_route.tcl flow/timing_extracted.tcl
 
 $(FLOW_BUILD)/eco/inputs.sha256: flow/eco.tcl $(FLOW_ECO) $(FLOW_PHYSICAL) $(FLOW_SDC) FORCE
 	$(flow_stamp)
@@ -111,7 +111,7 @@ $(FLOW_BUILD)/eco/inputs.sha256: flow/eco.tcl $(FLOW_ECO) $(FLOW_PHYSICAL) $(FLO
 $(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco/inputs.sha256 $(FLOW_BUILD)/drt/$(FLOW_TOP).odb
 	$(call flow_run,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 	@$(FLOW_ENV) FLOW_STAGE_DIR=$(FLOW_BUILD)/eco OPENROAD=$(OPENROAD) bash flow/eco_route.sh
-$(eval $(call flow_stage,fill,$(FLOW_BUILD)/eco/$(FLOW_TOP).odb,$(FLOW_SDC)))
+$(eval $(call flow_stage,fill,$(FLOW_BUILD)/eco/$(FLOW_TOP).odb,$(FLOW_SDC) flow/timing_extracted.tcl))
 
 define flow_view
 	@echo "flow: final view $(1)"
@@ -122,7 +122,7 @@ define flow_view
 
 endef
 
-$(FLOW_BUILD)/final/inputs.sha256: flow/final.tcl $(FLOW_PHYSICAL) $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/final/inputs.sha256: flow/final.tcl flow/timing_extracted.tcl $(FLOW_PHYSICAL) $(FLOW_SDC) FORCE
 	$(flow_stamp)
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/fill/$(FLOW_TOP).odb
