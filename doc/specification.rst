@@ -401,7 +401,7 @@ The region gates' clock pins then sit three tree buffers below the port, at
 162 to 197 ps at SS (r07).
 
 The insertion delay to the registers is 430 to 460 ps at SS (431.3 ps in r08,
-444.9 ps in r10, 456.5 ps in r13), nearly half the period. The deepest branch
+444.9 ps in r10, 456.5 ps in r13, 434.0 ps in r19), nearly half the period. The deepest branch
 sets it. From the port, three tree buffers cross the die to a region gate, two
 or three levels spread the gated clock over the region (an engine with its
 port holds about 2,400 flops), and a local gate with two more levels reaches
@@ -447,12 +447,13 @@ input registers of ``in_valid`` and ``in_sof``, came 33 ps after the mean of
 the ``clk`` registers, which is why those two fail the own clock check. Moving
 the two registers up their branch (trials r15 and r17) loaded the branch of
 ``cfg_enable_q`` and cost 13 ps of setup at global route on its paths to the
-banks. Trial r18 instead sizes each chain on the mean arrival of the
-registers below it, within half a stage. It shortened 13 chains and lengthened
-four (119 BUFx2 against 136), cut the latest register arrival from 514.3 to
-480.0 ps at the tree, and read +21.1 ps of setup and +14.7 ps of hold at
-global route with r13's cell count (runs/r15_r18_port_registers.rst). It has
-not been routed, and release 1.0 carries r13's chains.
+banks. The flow therefore sizes each chain on the mean arrival of the
+registers below it, within half a stage (trial r18, then run r19). That
+shortened 13 chains and lengthened four (119 BUFx2 against 136), and cut the
+latest register arrival from 514.3 to 480.0 ps at the tree. In r19 the port
+registers sit at most 13.0 ps from their mean at sign-off (own check, SS)
+against 59.8 ps in r16, and setup after routing is +37.6 ps against +22.7 ps
+(runs/r19_release.rst).
 
 The requirements bound the standard cells' idle power at 15% of full load. We
 judge it at TT, the corner of sign-off's power figure. At SS and 100 C the

@@ -495,6 +495,62 @@ requirement. A record below explains each run that decided something.
      - 10,297
      - 68,507
 
+   * - r19
+     - 0652b4b
+     - 4
+     - detailed placement
+     - +58.5
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 9,290
+     - 61,079
+   * - r19
+     - 0652b4b
+     - 4
+     - clock tree, chains balanced on their registers
+     - +12.5
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 10,260
+     - 68,000
+   * - r19
+     - 0652b4b
+     - 4
+     - global route
+     - +21.1
+     - 0
+     - +14.7
+     - 0
+     - not run
+     - 10,297
+     - 68,507
+   * - r19
+     - 0652b4b
+     - 4
+     - detailed route
+     - +37.6
+     - 0
+     - +4.7
+     - 0
+     - 0 (router)
+     - 10,297
+     - 68,507
+   * - r19
+     - 65b73a1
+     - 4
+     - ECO and final
+     - +37.6
+     - 0
+     - +5.4
+     - 0
+     - 0 (router)
+     - 10,297
+     - 68,507
+
 r06a and r06b are trials of the r06 settings in a scratch build folder, before
 the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
 gates moved to the core's centre (runs/r05_r06_closure_trials.rst). r06 is the
@@ -556,7 +612,14 @@ again at commit 8ed1f3e for the own checks (runs/r13_release.rst).
 r16 is ``make signoff`` of commit 51b7bf8 in the main checkout, in one
 uninterrupted run from an empty build folder with the locked limits compared.
 It repeats r13 exactly and is the run of release 1.0 (runs/r16_release.rst).
-runs/signoff.csv is r16's record, which equals r13's.
+
+r19 is ``make signoff`` of commit 0652b4b in the main checkout from an empty
+build folder with the locked limits compared, with the delay chains sized as in
+r18. Sign-off failed on one hold endpoint at SS (-4.8 ps), which the flow had
+read 10 ps better. Commit 65b73a1 fixes the flow's reading, and ``make
+signoff`` at that commit reran the ECO, fill and final stages and sign-off in
+the same build folder (runs/r19_release.rst). Its hold figure at detailed
+route comes from the flow's earlier reading. runs/signoff.csv is r19's record.
 
 r14 is a trial of the clock tree on r13's detailed placement (r12's database,
 which is byte for byte the same), in a scratch build folder,
@@ -598,5 +661,8 @@ Records
   folder, the fill stop, and the sign-off run and own checks of r13.
 - r16_release.rst: the release run, its stage times, and its sign-off and own
   checks against r13.
+- r19_release.rst: the delay chains sized on their registers, the hold miss
+  of the first pass and the flow's fix, and the sign-off run and own checks of
+  r19.
 - r15_r18_port_registers.rst: the late port registers, two ways of moving
   them (r15, r17) and the delay chains balanced on their registers (r18).
