@@ -18,7 +18,7 @@ Clock tree
 The tree is r18's, byte for byte, at 8 threads against r18's 3. Seventeen of
 the 33 delay chains changed. Chain 12, above the 86 free-running registers with
 the input registers of ``in_valid`` and ``in_sof``, lost two stages, and the
-chains of the small engine gates lost up to three. The report of the tree
+chains above small groups of registers lost up to three. The report of the tree
 stage (delay_chains.rpt, offset of the chain's registers from their clock's
 mean before and after sizing, ps)::
 
