@@ -1,8 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing_extracted.tcl]
 
+# The router needs no timing: the constraints are read once the SPEF is, so that the
+# report takes the port budgets' reference register as sign-off does.
 load_stage grt
 set ::clock_tree_built 1
-load_timing
+load_libraries
 
 # DETAILED ROUTE
 set_thread_count $route_threads
@@ -30,9 +33,7 @@ save_picture drt
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$top.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/$top.spef
-}
+load_constraints [dict create ss $stage_dir/$top.spef ff $stage_dir/$top.spef]
 check_constrained
 
 # report_stage estimates every net from placement, which would replace the extracted

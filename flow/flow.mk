@@ -101,7 +101,7 @@ FLOW_FINAL_ODB = $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 
 $(eval $(call flow_stage,cts,$(FLOW_LEGAL_ODB),$(FLOW_SDC) flow/cts_gates.tcl flow/cts_chains.tcl))
 $(eval $(call flow_stage,grt,$(FLOW_BUILD)/cts/$(FLOW_TOP).odb,$(FLOW_SDC) flow/settings_route.tcl))
-$(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC) flow/settings_route.tcl))
+$(eval $(call flow_stage,drt,$(FLOW_BUILD)/grt/$(FLOW_TOP).odb,$(FLOW_SDC) flow/settings_route.tcl flow/timing_extracted.tcl))
 # The ECO repairs in one session and routes in sessions of their own (eco_route.sh).
 FLOW_ECO = flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.sh flow/settings_route.tcl flow/timing_extracted.tcl
 

@@ -20,7 +20,7 @@ module pcd_apb_slave (
   output logic [2:0]  holding_retry_limit,
   output logic        snapshot_request,
   input  logic        snapshot_acknowledge,    // clk domain
-  input  logic [31:0] snapshot_frames,         // clk domain, still while no snapshot is pending
+  input  logic [31:0] snapshot_frames,         // clk domain, still outside a copy
   input  logic [31:0] snapshot_uncorrectable,
   input  logic [31:0] snapshot_corrected_bits,
   input  logic [31:0] snapshot_framing_errors
@@ -155,6 +155,26 @@ module pcd_apb_slave (
     end
   end
 
+  // COUNTER READS
+  // The snapshot registers keep their values through rst_n, so counter reads
+  // answer zero from the clk reset until a snapshot after it has been taken.
+  // A snapshot counts as taken once the acknowledge returns a request that is
+  // one: the first request after either reset toggles to one, and a reset only
+  // ever drives the request and the acknowledge to zero, so no reset fakes it.
+  logic snapshot_taken;
+  logic snapshot_valid;
+
+  assign snapshot_valid = snapshot_taken || (snapshot_request && snapshot_acknowledge_seen);
+
+  // Cleared by the clk reset alone: after presetn the snapshots stay readable
+  always_ff @(posedge pclk) begin
+    if (compute_reset_seen) begin
+      snapshot_taken <= 1'b0;
+    end else if (snapshot_valid) begin
+      snapshot_taken <= 1'b1;
+    end
+  end
+
   // READ DATA
   logic [31:0] read_data;
 
@@ -168,10 +188,10 @@ module pcd_apb_slave (
         read_data[18:16] = config_retry_limit;
       end
       3'd2: read_data[2:0] = {compute_reset_seen, snapshot_pending, config_pending};
-      3'd4: read_data = snapshot_frames;
-      3'd5: read_data = snapshot_uncorrectable;
-      3'd6: read_data = snapshot_corrected_bits;
-      3'd7: read_data = snapshot_framing_errors;
+      3'd4: read_data = snapshot_valid ? snapshot_frames : 32'd0;
+      3'd5: read_data = snapshot_valid ? snapshot_uncorrectable : 32'd0;
+      3'd6: read_data = snapshot_valid ? snapshot_corrected_bits : 32'd0;
+      3'd7: read_data = snapshot_valid ? snapshot_framing_errors : 32'd0;
       default: read_data = 32'd0;
     endcase
   end

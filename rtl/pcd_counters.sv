@@ -80,7 +80,7 @@ module pcd_counters (
 
   pcd_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (reset || copy),
+    .enable      (copy),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -121,24 +121,25 @@ module pcd_counters (
 
   // SNAPSHOT
   // An event in the copy cycle lands in the counter after the copy, so it
-  // belongs to the next snapshot.
+  // belongs to the next snapshot. The snapshot registers have no reset: APB
+  // reads them across the crossing, so they change only in a copy cycle, and
+  // APB answers counter reads with zero from rst_n until the first snapshot
+  // after it.
   always_ff @(posedge snapshot_clk) begin
-    if (reset) begin
-      snapshot_frames <= 32'd0;
-      snapshot_uncorrectable <= 32'd0;
-      snapshot_corrected_bits <= 32'd0;
-      snapshot_framing_errors <= 32'd0;
-    end else begin
-      snapshot_frames <= frames;
-      snapshot_uncorrectable <= uncorrectable;
-      snapshot_corrected_bits <= corrected_bits;
-      snapshot_framing_errors <= framing_errors;
-    end
+    snapshot_frames <= frames;
+    snapshot_uncorrectable <= uncorrectable;
+    snapshot_corrected_bits <= corrected_bits;
+    snapshot_framing_errors <= framing_errors;
   end
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (reset)
     copy |-> !apb_reset_seen && !$past(apb_reset_seen, 1) && !$past(apb_reset_seen, 2));
+
+  // Outside shift the snapshot registers hold still but in a copy cycle, also
+  // under reset.
+  assert property (@(posedge clk) !copy && !scan_en |=> $stable(snapshot_frames) && $stable(snapshot_uncorrectable)
+    && $stable(snapshot_corrected_bits) && $stable(snapshot_framing_errors));
 
   assert property (@(posedge clk) disable iff (reset)
     $changed(snapshot_acknowledge) && !$past(reset) && !$past(apb_reset_seen) |-> snapshot_acknowledge == $past(request_seen));

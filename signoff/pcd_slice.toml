@@ -81,4 +81,4 @@ reason = "held in the APB holding register from the request toggle until the ack
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.snapshot_frames", "u_registers.snapshot_uncorrectable", "u_registers.snapshot_corrected_bits", "u_registers.snapshot_framing_errors"]
-reason = "snapshot registers hold still between snapshots; APB reads them only when the synchronized acknowledge shows no snapshot pending"
+reason = "snapshot registers have no reset and change only in a copy cycle, which the clk side makes only for a request that APB sees pending; APB reads them only when the synchronized acknowledge shows no snapshot pending, and answers counter reads with zero from rst_n until the first snapshot after it"
