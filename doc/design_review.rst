@@ -52,8 +52,9 @@ First round
      - Synchronous resets behind closed clock gates leave old state, such as
        counters behind count-enabled gates or ``out_valid`` stuck at 1.
      - serious
-     - Each domain's synchronized reset forces every gate enable on. The
-       minimum reset length covers synchronizer, distribution and gate levels.
+     - Each domain's synchronized reset forces on every gate in front of
+       registers with a reset. The minimum reset length covers synchronizer,
+       distribution and gate levels.
      - Gate-level runs from random starts (sign-off ``gatesim``) and the
        four-state reset simulation.
    * - 5

@@ -23,10 +23,13 @@ APB and ``pclk``,         south   centre of the edge
 
 The die is 160.22 x 200.34 um around a core of 155.90 x 196.02 um. Routing
 inside the slice uses M2 to M7. M8 and M9 carry the slice's share of the
-chip's grid, and the abstract obstructs them as well (see Hand-off views). The slice's M8 and M9 straps sit at the chip's 50 um pitch and must be
-joined to the chip's grid at each crossing. The IR-drop limit of 3% per rail
-is for the slice and the chip together, so the chip must leave the slice its
-share.
+chip's grid, and the abstract obstructs them as well (see Hand-off views).
+The slice's M8 and M9 straps lie at a 50 um pitch from the die origin: VSS at
+14.66 + 50 k um and VDD at 17.86 + 50 k um, in x and in y. Each slice's origin
+must be placed so that these fall on the chip's grid, and they must be joined
+to it at each crossing. The static IR figure assumes a supply point at every M8
+and M9 crossing. The IR-drop limit of 3% per rail is for the slice and the chip
+together, so the chip must leave the slice its share.
 
 Clocks and resets
 -----------------
@@ -38,10 +41,12 @@ Clocks and resets
 - ``pclk`` is asynchronous to ``clk``. Nothing in the chip may assume a phase
   between them.
 - ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously, and
-  must stay low for at least 64 ns. Each is released inside the slice through
-  its own synchronizer.
-- After ``rst_n`` software need not write CONFIG again. The slice reloads it
-  and accepts frames 64 cycles after the release at the latest.
+  must stay low for at least 64 ns and at least seven ``clk`` cycles. Each is
+  released inside the slice through its own synchronizer.
+- After ``rst_n`` software need not write CONFIG again, provided CONFIG has
+  been written since the last ``presetn``. The slice reloads it, and when the
+  reloaded ENABLE is set it accepts frames 64 cycles after the release at the
+  latest.
 
 Test
 ----

@@ -53,7 +53,7 @@ to 4 h + 3, with ``in_data[8 r + c]`` = tile row 4 h + r, tile column c.
 A start of frame is accepted when the slice is out of reset, its configuration
 has been loaded, and the enable in the ``clk`` shadow is set at that edge.
 Otherwise the start of frame is ignored, and so are the later beats of that
-frame. A frame is broken when ``in_valid`` is low on any of its 2,048 cycles or
+frame. A start of frame among those beats is judged as a new start of frame. A frame is broken when ``in_valid`` is low on any of its 2,048 cycles or
 ``in_sof`` comes with any of its beats after the first. A broken frame is
 dropped without being emitted and is counted in FRAMING_ERRORS. A start of
 frame inside a frame breaks that frame and is itself the start of the next one.
@@ -68,7 +68,8 @@ frame. If its start of frame is sampled at edge n, ``out_sof`` is sampled by the
 receiver at edge n + 4100, and ``out_valid`` stays high for the 2,048 beats of the
 frame, in the order and format of ingress. Back-to-back frames leave back to
 back. ``out_status`` changes only together with ``out_sof`` and holds until the
-next ``out_sof``. After ``rst_n`` all egress outputs are zero.
+next ``out_sof``. After ``rst_n`` all egress outputs are zero from the second
+``clk`` edge after the fall.
 
 Status word
 -----------
@@ -118,7 +119,9 @@ reset. A failed read returns zero and a failed write changes nothing.
 
 Without a collision every access takes the two cycles of APB with no wait
 state. A CONFIG write sends the new configuration to the ``clk`` shadow and sets
-CONFIG_PENDING until the shadow has taken it. The active set of a frame is
+CONFIG_PENDING until the shadow has taken it. An update or a snapshot is taken,
+and its pending bit clears, within six ``clk`` cycles and three ``pclk`` cycles
+of the access that starts it. The active set of a frame is
 copied from the shadow at its accepted start of frame.
 
 Collisions
@@ -131,7 +134,7 @@ CONFIG write while CONFIG_PENDING          waits with ``apb_pready`` low until t
                                            taken, then completes and starts its own update
 CONFIG read while CONFIG_PENDING           completes at once with the value last written
 CONFIG write while COMPUTE_RESET           completes at once and starts no update, and the reload after
-                                           the reset carries the value last written
+                                           the reset carries CONFIG as it then reads
 SNAPSHOT write while SNAPSHOT_PENDING      waits until the snapshot before it is taken, then starts another
 counter read while SNAPSHOT_PENDING        waits until the snapshot is taken, then returns the new value
 counter event during a snapshot            the four snapshots hold the counts of one ``clk`` edge, and an
@@ -160,33 +163,41 @@ because the flip holds the word it read.
 Resets
 ------
 
-Each reset pin must be held low for at least 64 ns.
+Each reset pin must be held low for at least 64 ns and at least seven ``clk``
+cycles.
 
 ============  ===========================================================================
 reset         effect
 ============  ===========================================================================
 ``rst_n``     Frames in ingress, decoding and egress are lost and none of them is emitted.
-alone         Egress outputs go to zero. Counters, snapshots, the shadow and the active
-              set return to reset values. The APB registers keep their values, and
+alone         Egress outputs go to zero. Counters, the shadow and the active set return
+              to reset values, and counter reads return zero until the first snapshot
+              after the reset. The APB registers keep their values, and
               STATUS.COMPUTE_RESET reads 1. Pending configuration and snapshot requests
               are dropped. When the reset ends the APB side sends CONFIG again, and no
-              start of frame is accepted before the shadow has it. SNAPSHOT and counter
-              accesses end with ``apb_pslverr`` while the reset is seen.
+              start of frame is accepted before the shadow has it. The reload sets
+              CONFIG_PENDING until the shadow has it. SNAPSHOT and counter accesses end
+              with ``apb_pslverr`` while the reset is seen, and until then a counter
+              read returns a snapshot of counts from before the fall.
 ``presetn``   The APB registers return to reset values, and pending requests that the
 alone         ``clk`` side has not taken are dropped. ``apb_pready`` is low until the
               reset has been released through its synchronizer, so an access in that
               time waits. The ``clk`` domain keeps its shadow and active set and goes
-              on decoding. CONFIG then reads back reset values, which are not in use
-              until CONFIG is written.
-both          Everything returns to reset values.
+              on decoding. CONFIG then reads back reset values, which the next ``rst_n``
+              reloads into the shadow, so software writes CONFIG again after
+              ``presetn``.
+both          Everything returns to reset values, and counter reads return zero until
+              the first snapshot.
 ============  ===========================================================================
 
 No port takes a transfer while the logic behind it is in reset. Ingress ignores
 all beats during ``rst_n``, SNAPSHOT and counter accesses end with
 ``apb_pslverr`` while the APB side sees ``rst_n``, and ``apb_pready`` stays low
 through ``presetn``. The APB side sees ``rst_n`` from the third ``pclk`` edge after
-the fall at the latest and until at least the second ``pclk`` edge after the rise.
-An access in the first ``pclk`` cycle after the rise therefore still sees the
+the fall at the latest and until at least the second ``pclk`` edge after the rise,
+and no later than the second ``pclk`` edge after the second ``clk`` edge after the
+rise. An access takes the reset state seen at the ``pclk`` edge one cycle before
+it ends. An access in the first ``pclk`` cycle after the rise therefore still sees the
 reset.
 
 After ``rst_n`` rises, a start of frame in the first two cycles is ignored, since

@@ -350,11 +350,13 @@ synchronously from the synchronizer. Datapath registers have no reset. In test
 mode the synchronizer is bypassed and the pin drives the reset directly.
 
 Each reset must be held for at least 64 ns (16 ``pclk`` periods, 68 ``clk``
-periods). That length covers, in the domain that is reset, the synchronizer
-(3 cycles), two gate levels (2 cycles) and the reset distribution (2 cycles),
-and in the other domain the synchronizer that sees the reset (3 cycles), the
+periods at 941 ps) and at least seven ``clk`` cycles. That length covers, in the
+domain that is reset, the synchronizer (3 cycles), two gate levels (2 cycles)
+and the reset distribution (2 cycles), and in the other domain the synchronizer that sees the reset (3 cycles), the
 realignment of its toggles (1 cycle) and their return through a synchronizer
 (3 cycles of the first clock), about 38 ns with ``pclk`` in the slow direction.
+At a ``clk`` slower than 941 ps the seven ``clk`` cycles keep the ``clk`` domain's
+part covered.
 
 What a reset of one domain alone does is in the interface specification.
 
@@ -371,8 +373,10 @@ Only the following cross between ``clk`` and ``pclk``:
   active set when it accepts a start of frame.
 - Counters, ``clk`` to ``pclk``. A SNAPSHOT write toggles a request. The ``clk``
   side copies all counters into snapshot registers in one cycle and returns
-  the toggle. APB reads the snapshot registers, which hold still until the
-  next snapshot.
+  the toggle. The snapshot registers have no reset and change only in a copy,
+  which the ``clk`` side makes only for a request that APB sees pending, so APB
+  reads them only while they hold still. APB answers counter reads with zero
+  from ``rst_n`` until a snapshot after it has been taken.
 - Each domain's reset state, through a synchronizer of its own.
 
 While the other domain is seen in reset, a side drops its pending request and
@@ -388,9 +392,11 @@ Gating has two levels. Region gates stand next to the clock root for ingress,
 egress, each engine with its engine port, each bank with its bank port, and the
 sequencer datapath. Local gates sit on every register group with an enable.
 Gates are the kit's ICG behind ``pcd_clock_gate``, whose test enable is driven
-by ``scan_en``. Each domain's synchronized reset forces every gate enable on,
-so that a register behind a closed gate still takes its synchronous reset. The
-SRAM clock pins and the bank capture flops hang on the same bank gate.
+by ``scan_en``. Each domain's synchronized reset forces on every gate in front
+of registers with a reset, so that a register behind a closed gate still takes
+its synchronous reset. The snapshot gate opens for a copy alone, since the
+snapshot registers have no reset. The SRAM clock pins and the bank capture
+flops hang on the same bank gate.
 
 The tree builder balances each gated branch against the free-running flops with
 chains of its own tree buffer (BUFx16f) ahead of the gate, which toggle while
