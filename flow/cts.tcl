@@ -283,6 +283,76 @@ dict for {macro gated_net} $macro_clocks {
 global_connect
 detailed_placement
 
+# PORT REGISTER CLOCKS
+# Sign-off holds every register on a port path, the scan chains' ends among them,
+# within 5% of the period (47 ps) of its clock's mean arrival. The delay chains bring
+# each group's mean there, but a register deep in its group, or behind a far-sink
+# buffer, can lie beyond. Each clk port register later than the mean by more than the
+# tolerance moves up its branch to the input net of the buffer that drives it, and on
+# up while that net is still later than the tolerance allows. A move never passes a
+# clock gate, so each register keeps its gate, and it stops at the clock port. The
+# tolerance leaves room for the spread that routing adds (1.1 ps in r19).
+set port_clock_tolerance 30.0
+estimate_parasitics -placement
+
+# The input pin of the buffer that drives the net of a clock pin, or "" at a clock gate
+# or the port
+proc buffer_input {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  set lib_cell [lindex [get_lib_cells -of_objects $cell] 0]
+  if {$lib_cell eq "" || ![$lib_cell is_buffer]} {
+    return ""
+  }
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+set port_pins {}
+foreach pin [concat \
+    [clock_pins [get_fanout -from [get_ports {in_* apb_* scan_in*} -filter "direction == input"] \
+      -endpoints_only -flat -only_cells]] \
+    [clock_pins [get_fanin -to [get_ports {out_* apb_* scan_out*} -filter "direction == output"] \
+      -startpoints_only -flat -only_cells]]] {
+  if {[sta::get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    dict set port_pins [get_full_name $pin] $pin
+  }
+}
+set mean [mean_clock_arrival clk ss]
+set limit [expr {$mean + $port_clock_tolerance}]
+set moves {}
+dict for {name pin} $port_pins {
+  set now [arrival $pin ss]
+  if {$now eq "" || $now <= $limit} continue
+  set from [get_full_name [get_nets -of_objects $pin]]
+  set at $pin
+  while {$now > $limit} {
+    set input [buffer_input $at]
+    if {$input eq ""} break
+    set at $input
+    set now [arrival $input ss]
+  }
+  if {$at ne $pin} {
+    lappend moves [list $name [arrival $pin ss] $now [sta::sta_to_db_pin $pin] $from \
+      [sta::sta_to_db_net [get_nets -of_objects $at]]]
+  }
+}
+# All arrivals are read before any register moves
+set port_report [open $stage_dir/port_registers.rpt w]
+puts $port_report [format "mean clk register arrival at SS %.1f ps, tolerance %.1f ps" $mean $port_clock_tolerance]
+puts $port_report "register                                                  before  at new net  from -> to"
+foreach move $moves {
+  lassign $move name before after iterm from net
+  $iterm disconnect
+  $iterm connect $net
+  puts $port_report [format "%-56s %7.1f %7.1f     %s -> %s" $name $before $after $from [$net getName]]
+}
+puts $port_report "registers moved: [llength $moves]"
+close $port_report
+
 # TIMING REPAIR
 # Setup is repaired against the slow corner and hold against the fast one, both loaded.
 estimate_parasitics -placement
