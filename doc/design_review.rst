@@ -80,7 +80,7 @@ First round
      - Free-running flops named and held to a few hundred. Engine gates close
        when decoding stops.
      - Gated-flop share and idle against full-load power, from the final
-       netlist (own checks on r19: 98.88% and 11.87% at TT).
+       netlist (own checks on r21: 98.87% and 12.18% at TT).
    * - 8
      - Logic time per cycle was overstated (880 ps).
      - minor

@@ -35,7 +35,7 @@ Clocks and resets
 -----------------
 
 - ``clk`` must be 1.0625 GHz or slower with the specification's uncertainty.
-  The tree inside the slice has about 434 ps of insertion delay at SS (r19),
+  The tree inside the slice has about 430 ps of insertion delay at SS (r21),
   and the Liberty views carry it, so the chip's tree must balance the slice's
   clock pin against the deinterleaver's and the deframer's registers.
 - ``pclk`` is asynchronous to ``clk``. Nothing in the chip may assume a phase
@@ -72,16 +72,16 @@ handed over and is updated with each closing run.
 ====================  ========================================  ======  ===========  ===
 file                  content                                   corner  mode         run
 ====================  ========================================  ======  ===========  ===
-pcd_slice.gds         layout, the banks as empty cells          all     all          r19
-pcd_slice.lef         abstract with pins and obstructions       all     all          r19
-pcd_slice.v           gate-level netlist without fill and taps  all     all          r19
-pcd_slice.ss.lib      timing view                               SS      func         r19
-pcd_slice.ff.lib      timing view                               FF      func         r19
-pcd_slice.ss.spef     parasitics                                SS      all          r19
-pcd_slice.ff.spef     parasitics                                FF      all          r19
-pcd_slice.func.sdc    constraints                               all     func         r19
-pcd_slice.shift.sdc   constraints                               all     shift        r19
-pcd_slice.derate.sdc  on-chip variation and the banks' derate   all     func, shift  r19
+pcd_slice.gds         layout, the banks as empty cells          all     all          r21
+pcd_slice.lef         abstract with pins and obstructions       all     all          r21
+pcd_slice.v           gate-level netlist without fill and taps  all     all          r21
+pcd_slice.ss.lib      timing view                               SS      func         r21
+pcd_slice.ff.lib      timing view                               FF      func         r21
+pcd_slice.ss.spef     parasitics                                SS      all          r21
+pcd_slice.ff.spef     parasitics                                FF      all          r21
+pcd_slice.func.sdc    constraints                               all     func         r21
+pcd_slice.shift.sdc   constraints                               all     shift        r21
+pcd_slice.derate.sdc  on-chip variation and the banks' derate   all     func, shift  r21
 ====================  ========================================  ======  ===========  ===
 
 SS is 0.63 V at 100 C and FF 0.77 V at 0 C. ASAP7 has one set of extraction
@@ -97,7 +97,7 @@ slice's straps there.
 The constraints take their port budgets from the mean clock arrival through
 ``at_mean_arrival``, a procedure of the sign-off tool that they source. A top
 without that tool must give the budgets against the mean arrivals themselves,
-400 ps for ``clk`` and 123 ps for ``pclk`` at SS (r19, sign-off).
+398 ps for ``clk`` and 118 ps for ``pclk`` at SS (r21, sign-off).
 
 Timing views
 ------------
@@ -112,8 +112,8 @@ insertion delay as clock-tree path arcs. At SS these run from 319.5 to
 The views leave out:
 
 - the derates. The 5% on cells and nets and the banks' 10% must be applied to
-  the slice's arcs at the top. In r19 they move the port figures below by up
-  to 27.9 ps at SS and 16.2 ps at FF.
+  the slice's arcs at the top. In r21 they move the port figures below by up
+  to 29.6 ps at SS and 17.3 ps at FF.
 - the banks' own corners. ``fakeram_256x64`` has a typical view only, so
   every view and the block's own timing take the banks at TT. No port path
   passes through a bank (r08), so the arcs hold no bank delay.
@@ -140,26 +140,26 @@ the clock edge at the clock port: for an input the latest and earliest
 arrival at the pin that still meet setup and hold, for an output its latest
 and earliest arrival. A view passes when every port is within 8 ps, the
 early output figures being shown only. The worst port of each group, as the
-view less the block, in ps (r19):
+view less the block, in ps (r21):
 
 ====================  =====  =====  ===========  ===========
 group                 SS     FF     derates, SS  derates, FF
 ====================  =====  =====  ===========  ===========
-``in_data`` setup     +4.7   +4.2   -27.0        -15.6
-``in_data`` hold      +3.8   +4.1   +27.9        +16.2
-``out_data`` late     -1.7   +1.5   +27.7        +15.7
-``out_data`` early    +26.1  +15.0  -26.1        -15.1
-``apb_pwdata`` setup  -1.3   +0.4   -14.1        -7.9
-``apb_pwdata`` hold   -3.0   -0.7   +11.2        +6.3
-``apb_prdata`` late   -7.2   -3.0   +14.3        +7.8
-``apb_prdata`` early  +9.3   +4.7   -13.6        -7.4
+``in_data`` setup     +5.6   +4.8   -29.2        -16.8
+``in_data`` hold      +4.7   +4.7   +29.6        +17.3
+``out_data`` late     -0.5   +2.1   +28.1        +15.8
+``out_data`` early    +26.9  +15.5  -26.4        -15.1
+``apb_pwdata`` setup  -0.7   +0.4   -14.0        -7.7
+``apb_pwdata`` hold   -2.6   -0.6   +10.7        +6.0
+``apb_prdata`` late   -6.8   -3.0   +13.0        +7.1
+``apb_prdata`` early  +8.5   +4.2   -12.1        -6.8
 ====================  =====  =====  ===========  ===========
 
 Both views pass. The flow writes them with the constraints' output loads held
 off, since ``write_timing_model`` counted those loads again over its output
 tables. r08's views, written before that change, were late on ``out_data`` by
 up to 26.7 ps at SS and failed (run record "Hand-off views and power by corner
-(r08)"). The early outputs come up to 26.1 ps late at SS and 15.0 ps at FF,
+(r08)"). The early outputs come up to 26.9 ps late at SS and 15.5 ps at FF,
 because each output has one table, from its latest path.
 
 Bank macro layout
@@ -194,28 +194,28 @@ clock running, no frames) and its ``workload`` run (sustained frames at an
 input error rate of 2e-3) on the final netlist, and reports power with the
 SPEF at TT, SS and FF. Standard-cell power is the total less the banks. The
 banks' view is typical only, so they draw the same at every corner. In mW
-(r19):
+(r21):
 
 ======  =====  =====  =====  ========  ========  ========  ===============
 corner  idle   idle   idle   workload  workload  workload  idle over
         cells  banks  total  cells     banks     total     workload, cells
 ======  =====  =====  =====  ========  ========  ========  ===============
-TT      1.55   1.03   2.59   13.09     13.69     26.78     11.87%
-SS      2.42   1.03   3.45   11.57     13.69     25.26     **20.89%**
-FF      1.94   1.03   2.97   17.32     13.69     31.01     11.21%
+TT      1.61   1.03   2.64   13.18     13.69     26.87     12.18%
+SS      2.46   1.03   3.49   11.64     13.69     25.33     **21.12%**
+FF      2.01   1.03   3.04   17.45     13.69     31.15     11.51%
 ======  =====  =====  =====  ========  ========  ========  ===============
 
-98.88% of the flops sit behind a clock gate (r19). The own power check judges
+98.87% of the flops sit behind a clock gate (r21). The own power check judges
 the ratio at TT. At SS and 100 C the cells' leakage raises the idle power
 (1.36 mW of leakage in r08), and the ratio exceeds the specification's 15%.
 
 The requirements count 2.0 mW for each SRAM. The kit's model gives 1.71 mW a
 bank in the workload, 1.58 mW of it internal, and 0.13 mW of leakage in idle
 (r08). For the chip's grid a slice therefore draws its standard-cell power
-plus 16.0 mW for the eight banks: 29.1 mW at TT and 33.3 mW at FF in the
-workload (r19). The sign-off IR check adds the 2.0 mW to each bank's Liberty
+plus 16.0 mW for the eight banks: 29.2 mW at TT and 33.5 mW at FF in the
+workload (r21). The sign-off IR check adds the 2.0 mW to each bank's Liberty
 power instead of replacing it, 1.64 plus 2.0 mW a bank in its own window of
 the workload, so it drew 41.16 mW at TT, 29.11 mW of it in the banks, and
-found 2.75% on VDD and 2.95% on VSS against the 3% (r08). In r19 it drew
-41.20 mW and found 2.77% and 2.97%. The drop at the requirement's figure alone
+found 2.75% on VDD and 2.95% on VSS against the 3% (r08). In r21 it drew
+41.28 mW and found 2.76% and 2.97%. The drop at the requirement's figure alone
 was not computed.

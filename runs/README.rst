@@ -551,6 +551,128 @@ requirement. A record below explains each run that decided something.
      - 10,297
      - 68,507
 
+   * - r20a
+     - f7c8168
+     - 4
+     - detailed placement
+     - +30.7
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 9,272
+     - 60,955
+   * - r20a
+     - f7c8168
+     - 4
+     - clock tree
+     - +10.9
+     - 0
+     - +12.2
+     - not run
+     - not run
+     - 10,227
+     - 67,621
+   * - r20a
+     - f7c8168
+     - 4
+     - global route
+     - +19.1
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 10,268
+     - 68,169
+   * - r20
+     - 7fdc409
+     - 4
+     - detailed placement
+     - +30.7
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 9,272
+     - 60,955
+   * - r20
+     - 7fdc409
+     - 4
+     - clock tree, late port registers moved
+     - +10.9
+     - 0
+     - +12.2
+     - not run
+     - not run
+     - 10,227
+     - 67,621
+   * - r20
+     - 7fdc409
+     - 4
+     - global route
+     - +7.1
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 10,271
+     - 68,207
+   * - r21
+     - 7fdc409
+     - 4
+     - detailed placement
+     - +30.7
+     - 0
+     - -14.3
+     - not run
+     - not run
+     - 9,272
+     - 60,955
+   * - r21
+     - 7fdc409
+     - 4
+     - clock tree, late port registers moved
+     - +10.9
+     - 0
+     - +12.2
+     - not run
+     - not run
+     - 10,227
+     - 67,621
+   * - r21
+     - 7fdc409
+     - 4
+     - global route
+     - +7.1
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 10,271
+     - 68,207
+   * - r21
+     - 7fdc409
+     - 4
+     - detailed route
+     - +31.3
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - 10,271
+     - 68,207
+   * - r21
+     - 7fdc409
+     - 4
+     - ECO (none applied) and final
+     - +31.3
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - 10,271
+     - 68,207
+
 r06a and r06b are trials of the r06 settings in a scratch build folder, before
 the commit: r06a with a 5 ps hold margin after the tree, r06b with the region
 gates moved to the core's centre (runs/r05_r06_closure_trials.rst). r06 is the
@@ -619,7 +741,17 @@ r18. Sign-off failed on one hold endpoint at SS (-4.8 ps), which the flow had
 read 10 ps better. Commit 65b73a1 fixes the flow's reading, and ``make
 signoff`` at that commit reran the ECO, fill and final stages and sign-off in
 the same build folder (runs/r19_release.rst). Its hold figure at detailed
-route comes from the flow's earlier reading. runs/signoff.csv is r19's record.
+route comes from the flow's earlier reading.
+
+r20a is ``make signoff`` of commit f7c8168 (snapshot registers without reset)
+in the main checkout from an empty build folder. It was stopped in detailed
+route, since its tree put two port registers 53.4 ps after the mean clock
+arrival at SS, over sign-off's 47.05 ps. r20 is ``make signoff`` of commit
+7fdc409, which moves such registers up their branch, from another empty build
+folder. It ended in detailed route when the machine was shut down, and that
+machine's build folders were lost. r21 is the same ``make signoff`` of
+7fdc409 on another machine from an empty build folder, uninterrupted
+(runs/r21_release.rst). runs/signoff.csv is r21's record.
 
 r14 is a trial of the clock tree on r13's detailed placement (r12's database,
 which is byte for byte the same), in a scratch build folder,
@@ -666,3 +798,6 @@ Records
   r19.
 - r15_r18_port_registers.rst: the late port registers, two ways of moving
   them (r15, r17) and the delay chains balanced on their registers (r18).
+- r21_release.rst: the snapshot registers without reset, the late port
+  registers of the first tree (r20a) and the step that moves them, and the
+  sign-off run and own checks of r21.
